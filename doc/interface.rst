@@ -183,8 +183,8 @@ they never cross a 4 KB boundary.
 AXI read master
 ~~~~~~~~~~~~~~~
 
-At most 16 gather bursts (one per ID 0 to 15) and one ring fetch (ID 16) are
-outstanding. R beats of different IDs may arrive interleaved in any order;
+At most 16 gather bursts (one per ID 0 to 15) and eight ring fetches (all
+with ID 16) are outstanding. R beats of different IDs may arrive interleaved in any order;
 beats of one ID arrive in order, as AXI requires. ``axi_rd_rready`` is high
 whenever the core domain is out of reset, because staging space is reserved
 before each AR is issued. Every AXI input is taken into a register slice
@@ -441,9 +441,9 @@ reset.
    * - 182:178
      - 128-NEA2 ``BEARER``, 0 to 31.
    * - 188:183
-     - MAC logical channel ID, 1 to 32.
+     - MAC logical channel ID, 1 to 32. It is sent as written and not checked.
    * - 190:189
-     - RLC mode: 0 unacknowledged (complete SDUs only), 1 acknowledged with 12-bit SN, 2 acknowledged with 18-bit SN.
+     - RLC mode: 0 unacknowledged (complete SDUs only), 1 acknowledged with 12-bit SN, 2 acknowledged with 18-bit SN. Mode 3 is reserved and acts as mode 2.
    * - 191
      - PDCP SN size: 0 for 12 bits, 1 for 18 bits.
    * - 192
@@ -559,7 +559,7 @@ its own block failed.
      - A fragment length is 0, or the MAC SDU is longer than 65535 bytes.
    * - 7
      - ``OFFSET``
-     - The cipher offset is not below the packet length.
+     - The cipher offset is not below the packet length, whether ciphering is on or not.
    * - 8
      - ``SPACE``
      - The subPDU does not fit in the block's remaining space.
@@ -616,8 +616,13 @@ repeated with the same data). Software must then program the ring again.
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-While ``reg_rst_n`` is low, ``reg_ack`` and ``irq`` are low and no request is
-taken. The core domain runs on. An access under way completes in the core
+Within three reg_clk cycles of ``reg_rst_n`` falling, ``reg_ack`` and ``irq``
+are low, and they stay low, with no request taken, until the reset ends. An
+acknowledge already under way when a core reset starts can still rise in its
+first three reg_clk cycles; a write it acknowledges may then be undone by the
+reset. The core domain runs on. An access under way completes in the core
 domain, and its acknowledge is dropped. After the reset the port takes a new
 request only once the core side reads idle, within about 8 reg_clk cycles. A
-request held high across the reset is then carried out.
+request held high across the reset is then carried out. A request that the
+host drops before its acknowledge, as it may when it is reset itself, gets no
+acknowledge.

@@ -29,7 +29,7 @@ package ula_pkg;
     CAUSE_SPACE = 4'd8,
     CAUSE_BEARER = 4'd9,
     CAUSE_COUNT = 4'd10,
-    CAUSE_NO_BLOCK = 4'd11
+    CAUSE_SEQUENCE = 4'd11
   } cause_t;
 
   // rlc header forms
@@ -41,7 +41,7 @@ package ula_pkg;
 
   // bearer context row, 256 bits
   typedef struct packed {
-    logic [36:0] reserved;
+    logic [61:0] reserved;
     logic enable;
     logic cipher;
     logic pdcp_sn18;
@@ -65,7 +65,7 @@ package ula_pkg;
     logic [127:0] key;
     logic [31:0] count;
     logic [4:0] bearer;
-    logic [11:0] blocks;
+    logic [11:0] blocks;  // 0 stands for 4096
   } ks_cmd_t;
 
   // walker to aligner
