@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+fixed in the plan or in the specification before the RTL was written. The
+last column names the testbench run (``test=NAME``, see ``tb/README.rst``) or
+the implementation run that covers the finding. A run that has not been made
+yet is marked as open; its state is kept in ``signoff/pending``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 160 KiB block of 108 subPDUs of 1,507 bytes ends 4 bytes into a beat. Only full beats were written, so the last beat, its padding subheader and the completion never came.
+     - serious
+     - At block end the aligner writes the padding subheader into the residual when space remains, zero-fills and writes the beat, and hands over the beat count. The writer sends the remaining zero beats and sets ``WSTRB`` on the last one. Every block starts with an empty residual.
+     - ``test=padding`` (tails of 0, 1, 2 and 16 bytes and a payload that is a multiple of 16), ``test=workload``
+   * - R2
+     - Completion was counted when the walker finished dispatch, thousands of cycles before the last bytes were written, so software could reuse fragment buffers still being read.
+     - serious
+     - The writer counts a block complete on the B response of its last burst. ``irq`` is synchronized from a level.
+     - the write memory model's check that no completion precedes a B response of the block, in every run; ``test=padding`` (a single completion raises ``irq``)
+   * - R3
+     - Fragments at 0x1003, 0x2FF8 and 0x4000 start at lanes 3, 8 and 0. From lengths alone the aligner took lanes 0 to 2 as payload.
+     - serious
+     - The gather reader pushes a placement record for each burst.
+     - ``test=fragments``
+   * - R4
+     - With four-entry command FIFOs, 40-byte packets and a 200-cycle read round trip, five descriptors in flight gave 1.15 bytes a cycle.
+     - moderate
+     - Command FIFOs, placement records and the outstanding-read table hold 16 entries, sized for a 256-cycle round trip.
+     - ``test=small`` prints its throughput beside the workload's
+   * - R5
+     - An 8-beat ring fetch into a one-port 64-bit buffer without reserved space could hold R while the aligner waited for fragment beats behind it.
+     - moderate
+     - Ring fetches of at most four beats, split at the ring end and at 256-byte boundaries, with buffer space reserved before AR and a two-beat holding register.
+     - ``test=stop`` (full prefetch buffer under random latency, ring wrap inside a fetch)
+   * - R6
+     - A core reset with 6 of 16 W beats sent and reads outstanding left both sides half done, and old R beats were taken as new ones after the release.
+     - serious
+     - The AXI partners are reset by the same ``core_rst_n``, so no transaction survives on either side. Clearing ``ENABLE`` drains every outstanding transaction first.
+     - ``test=core_reset``, ``test=stop``
+   * - R7
+     - A core reset just after the core raised its acknowledge cleared the read-data hold register before the reg side saw the acknowledge, so the read returned 0.
+     - serious
+     - Hold registers take no reset. Each side resets only its own handshake flop.
+     - ``test=core_reset``, ``test=reg_reset`` (each reset at each handshake phase, and an access in the first cycle after it)
+   * - R8
+     - A ring fetch returning DECERR was parsed as a 0xFFFF-byte fragment at address 0, and a write SLVERR was counted as a completion.
+     - serious
+     - Responses carry RRESP and BRESP. The walker checks every descriptor. An error stops the ring with its cause and slot in status registers and raises ``irq``. The open block completes as failed.
+     - ``test=errors``
+   * - R9
+     - A bearer at ``COUNT`` 0xFFFFFFFF wrote back 0, and the next packet repeated the first packet's counter blocks under the same key.
+     - serious
+     - ``COUNT`` 0xFFFFFFFF is never used. The walker stops at that descriptor with cause ``COUNT``.
+     - ``test=count_wrap`` (``COUNT`` 0xFFFFFFFE, three descriptors, two back to back through the forwarding path)
+   * - R10
+     - An RVT tree with gates above the leaves gave about 420 ps of insertion at SS, over the 350 ps limit.
+     - serious
+     - LVT or SLVT clock cells, clock wires on M5 and above, gates as the last stage, the tree balanced to 300 ps.
+     - insertion delay at every sink at SS on the routed database (open: the design is not routed yet)
+   * - R11
+     - The AES round loop is about 1,050 to 1,100 ps at SS in RVT with scan, OCV and uncertainty.
+     - serious
+     - LVT for the AES units and the round key from a register. A two-stage round with two interleaved counter blocks is the fallback.
+     - placed timing of the round loop at SS (``runs/``)
+   * - R12
+     - Two AES units alone come to about 39,000 cells and 4,400 um2, which made the first outline 64% full.
+     - moderate
+     - The estimate and outline were derived again and the AES region is sized for 60% local density.
+     - cell count and area at first synthesis for ``AES_UNITS`` of 1 and 2 (``runs/``)
+   * - R13
+     - Side by side, the inner keystream regfile's 210 west-edge pins sat 0.1 um from the other's obstruction.
+     - serious as drawn
+     - The two regfiles are stacked, both R0, with their pin edges in line.
+     - the placement check of macro orientation; global route with no overflow at the macros (open: not routed yet)
+   * - R14
+     - Port registers at 250 ps and 330 ps against a 300 ps mean meet 80 ps of skew but lie 50 ps from the mean, beyond the 47 ps that sign-off allows.
+     - moderate
+     - The AXI channel registers form one skew group within 30 ps of the mean at SS and FF.
+     - clock arrival of every port register against the mean at SS and FF (open: no clock tree yet)
+
+Cases found on a second reading
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A register request pending across a core reset hung the port: the core side waited for the request to read idle, while the reg side held it until an acknowledge came.
+     - serious
+     - Only the reg side waits for idle after its reset. The core side answers a request still high after its reset, so an access may repeat. The core side's bridge reset is stretched to 16 core_clk cycles so that a stale request level has left its synchronizer.
+     - ``test=core_reset`` (a core reset at each handshake phase and a request first made during the reset)
+   * - S2
+     - A late write or read error stopped the ring "at that descriptor" when the walker had long passed the failed block, so a restart resent or skipped packets and RLC sequence numbers.
+     - serious
+     - Dispatch stops at the next descriptor boundary, every dispatched block completes, and ``ERROR_BLOCK`` and ``ERROR_SLOT`` give the failed block and the first undispatched descriptor. The interface specification gives the replay procedure.
+     - ``test=errors``
+   * - S3
+     - A 32-bit register write into a 256-bit context row while the ring ran could cipher a packet with half the old key, or roll ``COUNT`` back.
+     - serious
+     - Eight staging words are committed in one row write between two of the walker's read-modify-writes. A commit to an enabled bearer is refused unless the ring is idle, and the refusal is reported.
+     - ``test=context``
+   * - S4
+     - A prefetch limited only by four beats fetched slots that still held the previous lap's descriptors, which were later parsed in place of the new ones.
+     - serious
+     - ``RING_POSTED`` bounds every ring fetch, and every descriptor starts and ends on a 16-byte slot.
+     - ``test=stop`` (``RING_POSTED`` ending inside a descriptor and stale slots beyond it)

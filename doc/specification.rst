@@ -1,0 +1,316 @@
+Gaylussite-ULA specification
+============================
+
+``ula`` is the uplink layer-2 gather assembler of a 5G handset modem. It
+builds MAC transport blocks in memory from a ring of subPDU descriptors. For
+each subPDU it gathers the IP packet's fragments over a 128-bit AXI4 read
+master, ciphers the PDCP payload with 128-NEA2, inserts the MAC, RLC and PDCP
+subheaders, packs the bytes into 16-byte beats, and writes the transport
+block with its MAC padding over a 128-bit AXI4 write master. Software
+programs it over a 32-bit request/acknowledge register port and learns of
+each completed block from ``irq``. The block is implemented flat in ASAP7,
+with core_clk at 1066.67 MHz (0.9375 ns), which is the LPDDR5X-8533 rate
+divided by eight.
+
+What is visible at the ports and registers is specified in
+:doc:`interface`. This chapter describes the implementation: units, memories,
+pipeline, clocks, floorplan, clock tree, power grid and test.
+
+Data flow
+---------
+
+The descriptor walker fetches descriptors in order from the ring into its
+descriptor buffer. It parses each descriptor once, reads the bearer's
+context, assigns the subPDU its ``COUNT`` and RLC sequence number, writes the
+incremented context back and builds the subheader bytes. It then posts three
+commands: fragment reads to the gather reader, counter blocks to the
+keystream unit, and the subheader and lengths to the aligner. Each command
+stream passes through a 16-entry register FIFO, so the units run decoupled.
+
+The gather reader splits each fragment into bursts that never cross a
+256-byte boundary, reserves input staging rows for each burst before its AR is
+issued, and writes the returned beats into those rows at their memory byte
+lanes. For each burst it pushes a placement record (first row, beat count,
+first and last valid lane, end of fragment, end of packet) to the aligner,
+because only the reader knows where a fragment's bytes sit.
+
+The keystream unit runs ahead of the data. Its AES round units produce the
+128-NEA2 keystream blocks of each packet in order into the keystream FIFO.
+
+The aligner follows the placement records. It reads each staging beat,
+selects the bank, XORs the ciphered bytes with keystream that was rotated to
+the beat's lanes a cycle earlier, and packs the subheader bytes and payload
+bytes into 16-byte beats in output staging. At the end of each transport
+block it writes the padding subheader into the residual when space remains,
+fills the beat with zeros, writes it, and hands the bank to the writer with
+the block's beat count. Every block starts with an empty residual.
+
+The transport-block writer drains output staging in bursts of at most 16
+beats, sends zero beats for the rest of the padding, and sets ``WSTRB`` on the
+block's last beat when the block size is not a multiple of 16. A block is
+complete when the B response of its last burst returns. Only then does the
+completion count that drives ``irq`` advance.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+     - Memories
+   * - Descriptor walker
+     - ``ula_walker``
+     - ring fetch, descriptor parse and checks, context read-modify-write with forwarding, subheader build, command dispatch, error stop
+     - descriptor buffer 256x64, contexts 64x256
+   * - Gather reader
+     - ``ula_gather_reader``, ``ula_axi_read_port``
+     - burst split, outstanding-read table with staging reservation, R capture, AR arbitration and register slices
+     - input staging 2 x 256x128
+   * - Keystream unit
+     - ``ula_keystream``, ``ula_aes_unit``
+     - counter-block dispatch, ``AES_UNITS`` round units, in-order FIFO write
+     - keystream FIFO 2 x 128x64 two-port, side by side as 128 x 128 bits
+   * - Aligner
+     - ``ula_aligner``
+     - beat sequencer, keystream rotate and mask, bank select and XOR, 32-to-16-byte packing network with residual register, padding
+     - output staging, write side
+   * - Transport-block writer
+     - ``ula_writer``
+     - burst scheduler, AW, W and B channels with register slices, padding beats, completion
+     - output staging 2 x 256x128
+   * - Registers
+     - ``ula_reg_bridge``, ``ula_reg_bank``
+     - reg_clk request/acknowledge bridge, configuration and status, context access window, interrupt
+     - none
+
+Every macro sits behind a wrapper (``ula_sram_256x128``, ``ula_sram_256x64``,
+``ula_sram_64x256``, ``ula_regfile_128x128``) with its own clock gate. The
+wrappers hold the macro enables off while ``scan_en`` is high.
+
+Sizes
+-----
+
+The sizes follow from the keystream rate and the read round trip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Keystream rate
+     - 2 units x 16 bytes / 10 cycles
+     - 3.2 bytes a cycle, 3.41 GB/s
+   * - 160 KiB transport block
+     - 163,840 bytes / 3.2 bytes a cycle
+     - 51,200 cycles, 48 us
+   * - Outstanding gather reads
+     - 256-cycle round trip x 1 beat a cycle / 16 beats a burst
+     - 16 bursts (IDs 0 to 15)
+   * - Input staging
+     - 16 bursts x 16 beats, twice for reads in flight and beats waiting
+     - 512 rows of 16 bytes in two banks
+   * - Command and placement FIFOs
+     - one entry a burst or subPDU over the round trip
+     - 16 entries each
+   * - Keystream FIFO
+     - 128 blocks, 640 cycles of keystream at 3.2 bytes a cycle
+     - 2 KB
+   * - Output staging
+     - one 4 KB bank filled while the other drains
+     - 2 x 256 beats
+
+Headers and unciphered bytes pass the aligner at up to 16 bytes a cycle, so
+the keystream is the only limit for a workload of ciphered packets. A
+1,500-byte packet takes 94 keystream blocks (47 cycles of both units) and
+adds 7 to 9 header bytes.
+
+Pipeline and hazards
+--------------------
+
+The staging read is the tightest macro path. The aligner registers the
+staging address, bank and byte masks in one cycle. The macro is read in the
+next cycle, and the bank mux and the XOR follow the macro output into the
+aligner's input register in the same cycle. The keystream they meet was
+rotated to the beat's lanes and masked one cycle before. The packing network
+takes the following cycle and the output beat register writes output staging
+in the one after, so a staging read address reaches output staging four
+cycles later, or five when the reader takes the bank.
+
+The packing network's fill-level loop (residual count, rotate select fanned
+to 128 bit lanes, byte mux back into the residual register) closes in one
+cycle, because each beat's shift depends on the previous one. The incoming
+chunk is compacted to lane 0 and counted in the stage before, so nothing else
+sits in the loop. The AES round loop (state register, 16 table S-boxes,
+ShiftRows, MixColumns, AddRoundKey) also closes in one cycle. Its round key
+comes from a register, and the key schedule computes the next round key
+beside the round with four S-boxes of its own.
+
+Both input staging banks are single-port, with rows interleaved between them
+(bank = row bit 0). When the reader writes a bank in the cycle the aligner
+reads it, the reader wins and the aligner reads again in the next cycle.
+Output staging is ping-pong: the aligner fills one bank while the writer
+drains the other, so the two never meet on one bank.
+
+Consecutive subPDUs of one bearer meet in the context read-modify-write. The
+walker forwards the row it is writing to the next read of the same bearer.
+Context access from the register port is served between two read-modify-writes
+(:doc:`interface`, Bearer context).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - core_clk
+     - port ``core_clk``
+     - 0.9375 ns
+     - the five units, the memories and the register bank
+   * - reg_clk
+     - port ``reg_clk``
+     - 4.0 ns
+     - register port side of the bridge, ``irq``
+   * - scan_clk
+     - ports ``core_clk`` and ``reg_clk`` in shift mode
+     - 10.0 ns
+     - every scan flop
+
+core_clk and reg_clk are asynchronous. The register bridge carries the
+request level into the core domain by a two-flop synchronizer and holds the
+address and write data stable until the core side has taken them. The
+acknowledge comes back the same way, with the read data held. Hold registers
+have no reset, and each side resets only its own handshake flop, so a reset
+on one side never clears data the other side is sampling. ``irq`` is a
+reg_clk register fed through a synchronizer from the interrupt level, never
+from a pulse.
+
+``core_rst_n`` and ``reg_rst_n`` are each synchronized into their own domain
+and then used as synchronous resets. The scan clock enters on the functional
+clock pins, so no clock mux sits in the core_clk path. Scan chains never mix
+the two trees. Paths between the domains become single-clock paths in shift
+mode and are hold-fixed there.
+
+The ``func`` mode times core_clk and reg_clk with ``scan_en`` held low. The
+``shift`` mode times scan_clk with ``scan_en`` held high. Clock gates take
+``scan_en`` on their test enable.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+All figures are at the SS corner (0.63 V, 100 C) with 5% OCV derates and
+28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left inside the block
+   * - AXI read port, in and out
+     - 375 ps outside
+     - 937.5 - 375 - 28 = 534 ps from the mean clock arrival
+   * - AXI write port, in and out
+     - 470 ps outside
+     - 937.5 - 470 - 28 = 439 ps
+   * - Register port and ``irq``
+     - 2,000 ps outside
+     - 4,000 - 2,000 - 28 = 1,972 ps on reg_clk
+   * - Staging read to aligner input register
+     - macro clock-to-output 218 ps, 10% derate for its typical-only view
+     - about 640 ps for the bank mux, XOR and wire, before clock offsets
+
+Every AXI and register-port output comes straight from a flop, and every
+input enters a flop through a shallow cone. Port budgets count from the mean
+clock arrival at the registers, and the AXI channel registers form one skew
+group held within 30 ps of that mean at SS and FF, which keeps them inside the
+47 ps (5% of the period) that sign-off allows.
+
+Floorplan
+---------
+
+The outline is 1.4:1, taller than wide, so that data runs west to east across
+the short side. Utilization is 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Size (um)
+     - Orientation
+     - Place
+   * - input staging 0 and 1
+     - 16.72 x 84.0
+     - pins east; bank 0 flipped so both read buses face the gap
+     - west column, stacked, flush with the south and north core edges, a 16 um band to the west edge
+   * - output staging 0 and 1
+     - 16.72 x 84.0
+     - pins west, read buses facing the gap
+     - east column, the same, a 16 um band to the east edge
+   * - keystream FIFO
+     - 8.36 x 33.6 each
+     - both R0, stacked with their pin edges in line (8.4 x 67.2), pins west
+     - centre-west, at mid-height, facing the input staging gap
+   * - contexts, descriptors
+     - 33.25 x 46.8, 16.72 x 42.0
+     - pins south-west
+     - north edge, centre
+
+The eight macros take 8,438 um2 (4 x 1,404.5 + 2 x 280.9 + 1,556.1 +
+702.2). The AXI read registers and R capture sit in the west band, the write
+channel registers in the east band. The bank mux, XOR and aligner input
+register sit at the mouth of the input staging gap. The packing network gets
+the open centre at mid-height, kept clear of macros and channels by a
+placement region, because its wiring is what crowds first at 56%. The AES
+units go south of centre in a region sized for at most 60% local density,
+and the walker, contexts and registers go north. Signals route on M1 to M7
+and cross the macros on M5 to M7.
+
+Pins are placed by interface: ``axi_rd_*`` on the west edge beside the NoC
+router, ``axi_wr_*`` on the east edge toward the uplink L1 buffer, the
+register port, ``irq``, ``reg_clk`` and ``reg_rst_n`` on the north edge,
+``core_clk`` and ``core_rst_n`` at the middle of the west edge, and the scan
+ports on the south edge.
+
+Clock tree and schedule
+-----------------------
+
+One core_clk tree is built from the west port with LVT or SLVT clock buffers
+and gates and clock wires on M5 and above. It is balanced to 300 ps at SS, so
+that scheduled offsets and repair stay inside the 350 ps insertion limit at
+every sink. The clock gates of the staging banks, the keystream FIFO and AES
+registers, and the context memory form the last stage and drive their
+registers and macro clock pins directly, so they add no level to the tree.
+
+Offsets are scheduled where the timing asks for them. The staging macros are
+clocked early, so that their read data has more of the cycle, and the
+registers around the packing loop and the AES loop may move as groups, since
+skew inside a loop buys nothing. Every offset is listed with its reason, its
+intent and its value at SS, and must come within 15 ps of intent. Unscheduled
+skew stays within 80 ps. Hold buffers are kept under 9% of standard-cell area
+at FF, and SLVT cells under 25% of all cells.
+
+Power grid
+----------
+
+M1 rails feed M5 and M6 straps, which rise to an M8 and M9 mesh that carries
+only supply and forms the block's pins. The macros join the grid on their M4
+pins through the M5 straps that cross them. The static drop is held to 2% per
+rail with 5 mW for each 256x128, 3 mW for the 64x256 and the 256x64, and 2 mW
+for each 128x64 macro.
+
+Test
+----
+
+Full scan with synchronous resets: seven balanced core_clk chains on
+``scan_in[6:0]`` and ``scan_out[6:0]`` and one reg_clk chain on
+``scan_in[7]`` and ``scan_out[7]``, stitched by placement. No chain ends on a
+synchronizer's first stage. Macros are not scanned, and their enables are
+held off while ``scan_en`` is high.

@@ -1,0 +1,6 @@
+source flow/settings.tcl
+open_stage scan_swap
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+write_db $flow_out/global_place.odb

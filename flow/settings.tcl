@@ -1,0 +1,104 @@
+# platform
+set platform $::env(PLATFORM_DIR)
+set flow_out $::env(FLOW_OUT)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_64x256 fakeram_256x64}
+set slow_libs {}
+foreach vt {L R SL} {
+  foreach kind {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                SIMPLE_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib} {
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[format $kind $vt]
+  }
+}
+foreach macro $macro_masters {
+  lappend slow_libs $platform/lib/NLDM/$macro.lib
+}
+set func_sdc constraints/ula_func.sdc
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+
+# floorplan
+set top ula
+set site asap7sc7p5t
+set utilization 0.56
+set aspect 1.4
+set core_margin 1.08
+set staging_band 16.0
+set macro_halo 1.08
+set keystream_channel 20.0
+set north_channel 10.0
+set input_staging {fakeram_256x128 *gather*}
+set output_staging {fakeram_256x128 *writer*}
+set keystream_fifo {fakeregfile_128x64 *keystream*}
+set contexts {fakeram7_64x256 *}
+set descriptors {fakeram_256x64 *}
+
+# placement regions
+set aligner_cells u_aligner*
+set keystream_cells u_keystream*
+set region_density 0.60
+set region_channel 4.0
+set region_gap 2.16
+
+# pins, by edge
+set pin_hor_layer M4
+set pin_ver_layer M5
+set west_pins {axi_rd_*}
+set east_pins {axi_wr_*}
+set north_pins {reg_* irq}
+set middle_west_pins {core_clk core_rst_n}
+set middle_west_span 10.0
+set south_pins {scan_*}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 4.856 10.8 2.528}
+set m8_strap {1.6 3.8 10.8 2.0}
+set m9_strap {1.6 3.8 10.8 2.0}
+set upper_cut_pitch 0.078
+set top_cut_pitch 0.114
+
+# scan
+set core_chains 7
+set reg_chains 1
+set core_clock_port core_clk
+set reg_clock_port reg_clk
+set async_inputs {core_rst_n reg_rst_n}
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+
+# global placement
+set place_density 0.60
+set place_seed 1
+
+# routing
+set signal_layers {M1 M7}
+set clock_layers {M5 M7}
+
+# stage input and output
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {stage {timing 1}} {
+  if {$timing} {
+    read_libraries
+  }
+  read_db $::flow_out/$stage.odb
+  if {$timing} {
+    read_sdc $::func_sdc
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+  }
+}
