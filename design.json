@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=small",
@@ -74,7 +74,9 @@
       "+test=count_wrap",
       "+test=padding",
       "+test=context",
-      "+test=stop"
+      "+test=stop",
+      "+test=fragments +seed=2",
+      "+test=errors +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
