@@ -62,7 +62,8 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort high
+# the stages guide the equivalence check and leave the netlist as it is
+synthesize -effort high -stages $env(SYNTH_STAGES)
 
 write_netlist -flat -paths $netlist
 

@@ -19,9 +19,17 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 SIM := poppy
 SIM_RUN = $(SIM) sim --seed 1
 
-# equivalence
+# equivalence; the job file sets the threads, which the command line refuses beside --config
 EQUIV := eqcheck
-EQUIV_RUN = $(EQUIV) --threads $(THREADS) --config
+EQUIV_RUN = $(EQUIV) --config
+EQUIV_CHECK = sh tools/equiv.sh
+export EQUIV_WALL_SECONDS := 300
 
 
 TOOL_VERSIONS = $(SYNTH) $(PNR) $(SIM) $(EQUIV)
+
+# the router's own tree options: skew held to the port registers' window
+export PNR_CTS_OPTIONS := -max_skew 30
+
+# the router's own option: buffer ports that sit under case analysis (scan_en) as well
+export PNR_PORT_REPAIR_OPTIONS := -case_ports
