@@ -7,7 +7,7 @@ file mkdir $reports
 # buffered only on request
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_design {*}$::env(PNR_PORT_REPAIR_OPTIONS)
 detailed_placement
 improve_placement
 check_placement

@@ -79,9 +79,24 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 
 set place_density 0.60
 set place_seed 1
 
+# clock tree
+# each corner's libraries, the memories' typical view in both
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_fanout 40
+set port_clock_window 30.0
+set hold_margin 10.0
+set hold_area_share 0.09
+set slvt_share 0.25
+
 # routing
 set signal_layers {M1 M7}
 set clock_layers {M5 M7}
+set route_threads 8
+set memory_pin_layer M4
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # stage input and output
 proc read_libraries {} {
@@ -90,12 +105,25 @@ proc read_libraries {} {
   }
 }
 
+# setup is repaired at the slow corner and hold at the fast one, in one session
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
 proc open_stage {stage {timing 1}} {
-  if {$timing} {
+  if {$timing eq "corners"} {
+    read_corner_libraries
+  } elseif {$timing} {
     read_libraries
   }
   read_db $::flow_out/$stage.odb
-  if {$timing} {
+  if {$timing ne "0"} {
     read_sdc $::func_sdc
     source $::platform/setRC.tcl
     set_dont_use $::dont_use

@@ -1,0 +1,7 @@
+# offsets at the slow corner from the mean arrival at the core_clk registers, in ps
+
+# input staging: the read into the bank mux and XOR is the memory path that the pipeline budgets
+# tightest. At placement both it and the reader's writes into the banks had over 400 ps to spare,
+# so both banks are clocked 60 ps early, which gives the read data more of the cycle and eases
+# the memories' 50 ps hold at their inputs
+clock_offset {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -60

@@ -1,0 +1,91 @@
+source flow/settings.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+open_stage final corners
+set block [ord::get_db_block]
+set reports $flow_out/reports
+file mkdir $reports
+
+set_propagated_clock [all_clocks]
+set_thread_count $route_threads
+read_spef -corner slow $flow_out/final.spef
+read_spef -corner fast $flow_out/final.spef
+report_stage $reports/eco_before.txt
+report_clock_tree $reports/eco_before_tree.txt
+
+remove_fillers
+
+# cells as they stand, so that only new, resized or moved ones get new wires
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# extracted wires put some ends back under the hold margin, which is kept here too: repaired to
+# zero, the rerouted nets missed hold again by 12 ps and six nets alone left the router five markers
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# cells that kept their master stay where they are while the new and resized ones are legalized
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+# nets at the markers that the route left are routed again too
+set markers [open $reports/route_drc.rpt]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $markers]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set changed $name $net
+  }
+}
+close $markers
+
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength [dict keys $changed]] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $flow_out/eco.odb
+write_def $flow_out/eco.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $flow_out/eco.spef
+read_spef -corner slow $flow_out/eco.spef
+read_spef -corner fast $flow_out/eco.spef
+report_stage $reports/eco.txt
+report_clock_tree $reports/eco_tree.txt
+report_checks -path_delay max -group_path_count 10 -format end > $reports/eco_paths.txt
+report_checks -path_delay min -group_path_count 10 -format end -scene fast >> $reports/eco_paths.txt
