@@ -44,13 +44,13 @@ module ula_axi_read_port
 
   // ring request holding register
   logic        ring_held;
-  logic [39:4] ring_addr;
+  logic [35:0] ring_addr;
   logic [3:0]  ring_len;
 
   // gather request queue, two entries so that the ready can come from a flop at full rate
   logic [1:0]  gather_count;
   logic [3:0]  gather_id [2];
-  logic [39:4] gather_addr [2];
+  logic [35:0] gather_addr [2];
   logic [3:0]  gather_len [2];
 
   logic ar_load;

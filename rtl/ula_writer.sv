@@ -271,11 +271,22 @@ module ula_writer
       if (skid_count != 2'd0) begin
         axi_wr_wdata <= skid_data[0];
         axi_wr_wstrb <= skid_strobe[0];
-        axi_wr_wlast <= skid_last[0];
       end else begin
         axi_wr_wdata <= arrive_data;
         axi_wr_wstrb <= d_strobe;
-        axi_wr_wlast <= d_last;
+      end
+    end
+  end
+
+  // wlast is a control output, so it is reset and low on idle cycles rather than left unknown
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      axi_wr_wlast <= 1'b0;
+    end else if (w_load) begin
+      if (skid_count != 2'd0) begin
+        axi_wr_wlast <= skid_last[0];
+      end else begin
+        axi_wr_wlast <= d_valid & d_last;
       end
     end
   end
