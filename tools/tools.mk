@@ -19,6 +19,9 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 SIM := poppy
 SIM_RUN = $(SIM) sim --seed 1
 
+# netlist simulation from X: cell models without their specify blocks, netlists without a timescale
+NETSIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) -nospecify --timescale 1ns/1ps
+
 # equivalence; the job file sets the threads, which the command line refuses beside --config
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
