@@ -7,6 +7,7 @@ RTL_FILES ?= rtl/ula_pkg.sv $(filter-out rtl/ula_pkg.sv,$(sort $(wildcard rtl/*.
 KEEP_MODULES ?= ula_aligner ula_keystream
 MACROS := fakeram_256x128 fakeregfile_128x64 fakeram7_64x256 fakeram_256x64
 FUNC_SDC := constraints/ula_func.sdc
+SHIFT_SDC := constraints/ula_shift.sdc
 SIGNOFF_CONFIG ?= signoff/ula.toml
 
 NETLIST := $(FLOW)/synth.v
@@ -15,6 +16,11 @@ STAMPS := $(FLOW)/stamps
 LOGS := $(FLOW)/logs
 EQUIV_NETLIST := $(FLOW)/equiv/$(TOP).v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+FINAL_DEF := $(FLOW)/eco.def
+FINAL_GDS := $(FLOW)/eco.gds
+HANDOFF ?= build/handoff
+VIEW_SDC := $(FLOW)/views.sdc
+VIEW_CORNERS := SS TT FF
 
 export FLOW_OUT := $(FLOW)
 export NETLIST
@@ -32,7 +38,8 @@ export EQUIV_CLOCKS := core_clk reg_clk
 export EQUIV_CONSTANTS := scan_en=0
 export EQUIV_REMOVED_PORTS := scan_out
 
-.PHONY: synth floorplan pdn scan place early check equiv ci ci-signoff clean FORCE
+.PHONY: synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff \
+  clean FORCE
 .SECONDARY:
 
 synth: $(NETLIST)
@@ -42,8 +49,8 @@ scan: $(FLOW)/scan_swap.odb
 place: $(FLOW)/detail_place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/final.odb
-gds: $(FLOW)/final.gds
-eco: $(FLOW)/eco.gds
+eco: $(FLOW)/eco.odb $(FLOW)/reports/eco_check_func.txt $(FLOW)/reports/eco_check_shift.txt
+gds: $(FINAL_GDS)
 picture: $(FLOW)/layout.png
 
 # a stage reruns only when the content of its inputs or settings changes: each stamp holds their
@@ -83,11 +90,32 @@ $(STAMPS)/detail_place.md5: $(FLOW)/scan_stitch.odb FORCE
 $(STAMPS)/cts.md5: $(FLOW)/detail_place.odb FORCE
 	$(call stamp,$(FLOW)/detail_place.odb flow/cts.tcl flow/clock_schedule.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC),$(PNR_CTS_OPTIONS))
 
-$(STAMPS)/route.md5: $(FLOW)/cts.odb FORCE
-	$(call stamp,$(FLOW)/cts.odb flow/route.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC))
+$(STAMPS)/shift_hold.md5: $(FLOW)/cts.odb FORCE
+	$(call stamp,$(FLOW)/cts.odb flow/shift_hold.tcl flow/reports.tcl flow/settings.tcl $(SHIFT_SDC))
 
-$(STAMPS)/eco.md5: $(FLOW)/final.odb FORCE
+$(STAMPS)/route.md5: $(FLOW)/shift_hold.odb FORCE
+	$(call stamp,$(FLOW)/shift_hold.odb flow/route.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC))
+
+$(STAMPS)/eco_func.md5: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.odb flow/eco.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC))
+
+$(STAMPS)/eco.md5: $(FLOW)/eco_func.odb FORCE
+	$(call stamp,$(FLOW)/eco_func.odb flow/eco.tcl flow/reports.tcl flow/settings.tcl $(SHIFT_SDC))
+
+$(STAMPS)/eco_check_%.md5: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(FLOW)/eco.odb flow/mode_report.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC))
+
+$(STAMPS)/gds.md5: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/def_to_gds.py,$(KIT_LEFS) $(KIT_GDS))
+
+$(STAMPS)/picture.md5: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/picture.tcl flow/settings.tcl)
+
+$(STAMPS)/views_%.md5: $(FLOW)/eco.odb $(VIEW_SDC) FORCE
+	$(call stamp,$(FLOW)/eco.odb $(VIEW_SDC) flow/views.tcl flow/settings.tcl)
+
+$(STAMPS)/abstract.md5: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(FLOW)/eco.odb flow/abstract.tcl flow/settings.tcl)
 
 $(FLOW)/%.odb: $(STAMPS)/%.md5
 	@mkdir -p $(LOGS)
@@ -99,7 +127,22 @@ $(FLOW)/final.odb: $(STAMPS)/route.md5
 	$(PNR_RUN) flow/route.tcl > $(LOGS)/route.log 2>&1
 
 $(FLOW)/final.def: $(FLOW)/final.odb
+
+# the ECO has a round in each mode, func first, and the last database is then reported in both
+$(FLOW)/eco_func.odb: $(STAMPS)/eco_func.md5
+	@mkdir -p $(LOGS)
+	ECO_MODE=func ECO_INPUT=final ECO_OUTPUT=eco_func $(PNR_RUN) flow/eco.tcl > $(LOGS)/eco_func.log 2>&1
+
+$(FLOW)/eco.odb: $(STAMPS)/eco.md5
+	@mkdir -p $(LOGS)
+	ECO_MODE=shift ECO_INPUT=eco_func ECO_OUTPUT=eco $(PNR_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+
 $(FLOW)/eco.def: $(FLOW)/eco.odb
+
+$(FLOW)/reports/eco_check_%.txt: $(STAMPS)/eco_check_%.md5
+	@mkdir -p $(LOGS)
+	REPORT_STAGE=eco REPORT_MODE=$* $(PNR_RUN) flow/mode_report.tcl > $(LOGS)/eco_check_$*.log 2>&1
+	@cat $@
 
 # GDS from the routed DEF, with the cells' layouts merged; the memories have no layout of their own
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -107,12 +150,57 @@ KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW)/%.gds: $(FLOW)/%.def flow/def_to_gds.py
-	klayout -zz -r flow/def_to_gds.py -rd design=$< -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fake(ram|regfile).*' > $(LOGS)/$*_gds.log 2>&1
+$(FINAL_GDS): $(STAMPS)/gds.md5
+	klayout -zz -r flow/def_to_gds.py -rd design=$(FINAL_DEF) -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fake(ram|regfile).*' > $(LOGS)/gds.log 2>&1
 
-$(FLOW)/layout.png: $(FLOW)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+$(FLOW)/layout.png: $(STAMPS)/picture.md5
+	PICTURE_INPUT=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(LOGS)/picture.log 2>&1
+
+# hand-off views of the final layout; each corner's timing view and parasitics come from a session
+# of their own, with the func constraints less their driving cells
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+handoff: $(HANDOFF_FILES)
+
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@.new
+	@if grep -q '^[^#]*set_driving_cell' $@.new; then echo "views: set_driving_cell left in $@.new"; exit 1; fi
+	@mv $@.new $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/views_%.md5
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_CORNER=$* VIEW_STAGE=eco VIEW_SDC=$(VIEW_SDC) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/views.tcl \
+	  > $(LOGS)/views_$*.log 2>&1
+
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_%.lib ;
+
+$(HANDOFF)/$(TOP).lef: $(STAMPS)/abstract.md5
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_STAGE=eco HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1
+
+$(HANDOFF)/$(TOP).v: $(HANDOFF)/$(TOP).lef ;
+
+$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# every result from the RTL to the final GDS, then sign-off and the own checks on the same layout;
+# the configuration must name this flow's files, or sign-off would judge another layout
+signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@grep -q '"$(FINAL_DEF)"' $(SIGNOFF_CONFIG) && grep -q '"$(FINAL_GDS)"' $(SIGNOFF_CONFIG) \
+	  || { echo "signoff: $(SIGNOFF_CONFIG) does not name $(FINAL_DEF) and $(FINAL_GDS)"; exit 1; }
+	@rm -f $(FLOW)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || touch $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW)/eco.odb CHECK_SPEF=$(FLOW)/eco.spef
+	@if [ -e $(FLOW)/signoff.failed ]; then echo "signoff: sign-off failed"; exit 1; fi
 
 $(PLACED_DEF): $(FLOW)/detail_place.odb
 
@@ -152,4 +240,65 @@ ci:
 	echo "ci: all passed"
 
 clean:
-	rm -rf $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.gds $(FLOW)/*.spef $(FLOW)/layout.png $(STAMPS) $(LOGS) $(FLOW)/reports $(FLOW)/stages $(FLOW)/equiv
+	rm -rf $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.gds $(FLOW)/*.spef $(FLOW)/*.sdc $(FLOW)/layout.png $(STAMPS) $(LOGS) $(FLOW)/reports $(FLOW)/stages $(FLOW)/equiv
+
+# own checks on the routed database; they only read the flow folder, so none of its files is a
+# prerequisite here, which would let make rebuild a stage
+CHECKS ?= build/checks
+CHECK_LOGS ?= $(CHECKS)/logs
+CHECK_DB ?= $(FLOW)/eco.odb
+CHECK_SPEF ?= $(FLOW)/eco.spef
+CHECK_NETLIST ?= $(CHECKS)/$(TOP)_routed.v
+CELL_MODELS := $(CHECKS)/cells/models.f
+KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+# the kit's clock gates are named again by tb/cells, which comes last so that its model stands
+NETSIM_FILES = $(CHECK_NETLIST) -f $(CELL_MODELS) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v)
+SCAN_SHIFT_ARGS = $(shell awk '$$1 ~ /^[0-9]+$$/ { printf "+length%s=%s ", $$1, $$3 }' $(FLOW)/reports/scan_chains.txt) \
+  +flops=$(shell grep -c '^ *SDF' $(CHECK_NETLIST))
+OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins check-layers
+
+# the verdict line of a check's log; a run without one fails
+verdict = status=$$?; grep -E '^(PASS|FAIL) ' $(1) || echo "FAIL no verdict in $(1)"; \
+  [ $$status -eq 0 ] && grep -q '^PASS ' $(1)
+
+.PHONY: own-checks routed-netlist $(OWN_CHECKS)
+
+# the kit models its RVT cells only, so the LVT and SLVT names come from renamed copies
+$(CELL_MODELS): $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@for vt in L R SL; do \
+	  for model in $(KIT_MODELS); do \
+	    copy=$(@D)/$${vt}_$$(basename $$model); \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy; \
+	    echo $$copy >> $@.new; \
+	  done; \
+	done
+	@mv $@.new $@
+
+routed-netlist:
+	@mkdir -p $(CHECK_LOGS) $(dir $(CHECK_NETLIST))
+	@CHECK_DB=$(CHECK_DB) CHECK_NETLIST=$(CHECK_NETLIST) $(PNR_RUN) flow/sim_netlist.tcl > $(CHECK_LOGS)/netlist.log 2>&1 \
+	  || { echo "FAIL no netlist from $(CHECK_DB), see $(CHECK_LOGS)/netlist.log"; exit 2; }
+
+check-scan-shift: routed-netlist $(CELL_MODELS)
+	@$(NETSIM_RUN) --top scan_shift_tb tests/scan_shift_tb.sv $(NETSIM_FILES) $(SCAN_SHIFT_ARGS) \
+	  > $(CHECK_LOGS)/scan_shift.log 2>&1; $(call verdict,$(CHECK_LOGS)/scan_shift.log)
+
+check-reset-x: routed-netlist $(CELL_MODELS)
+	@$(NETSIM_RUN) --top reset_x_tb tests/reset_x_tb.sv $(NETSIM_FILES) \
+	  > $(CHECK_LOGS)/reset_x.log 2>&1; $(call verdict,$(CHECK_LOGS)/reset_x.log)
+
+check-clock check-area check-pins check-layers:
+	@mkdir -p $(CHECK_LOGS)
+	@CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(PNR_RUN) flow/$(subst -,_,$@).tcl \
+	  > $(CHECK_LOGS)/$(@:check-%=%).log 2>&1; $(call verdict,$(CHECK_LOGS)/$(@:check-%=%).log)
+
+# every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"

@@ -393,9 +393,9 @@ proc check_chains {} {
   expect {$total == $flops && $flops > 0} "$total of $flops scan flops on the chains (reg_clk chain [lrange $lengths $::core_chains end])"
 }
 
-# signals on M1 to M7: the flow's setting, and every signal pin within it
+# signals on M2 to M7, within the limit of M7: the flow's setting, and every signal pin within it
 proc check_layers {} {
-  expect {$::signal_layers eq {M1 M7}} "signal routing layers set to [join $::signal_layers -]"
+  expect {$::signal_layers eq {M2 M7}} "signal routing layers set to [join $::signal_layers -]"
   set tech [[ord::get_db] getTech]
   set top [[$tech findLayer [lindex $::signal_layers 1]] getRoutingLevel]
   set high {}

@@ -29,8 +29,7 @@ proc bisect {entries size} {
 # clock gates as the last stage: a gate with more registers than a leaf drives is copied, one copy
 # for each cluster of its registers, and a gate of several memories gets one copy for each memory,
 # since the fifo's gate alone drove 105 fF into its four clock pins, over the 92 fF it may; each
-# gate stands at the middle of its own loads, and a memory's gate leaves any placement region,
-# which would else hold the fifo's gate 70 um south of its memories
+# gate stands at the middle of its own loads
 proc split_gate {gate size} {
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
@@ -47,9 +46,6 @@ proc split_gate {gate size} {
   }
   if {[dict size $memories] && !$registers} {
     set parts [dict values $memories]
-    if {[$gate getGroup] ne "NULL"} {
-      [$gate getGroup] removeInst $gate
-    }
   } else {
     set parts [bisect $sinks $size]
   }
@@ -137,10 +133,39 @@ proc gate_loads {gate} {
   return $pins
 }
 
-proc tree_nets {} {
+# the clock port a tree net descends from, traced back through its buffers
+proc clock_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+
+# gates are hung only on nets of their own clock's tree; reg_clk leaves arrive early enough to
+# look like a fit for an early offset
+proc tree_nets {clock} {
   set nets {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
+    if {[clock_source $net] ne $clock} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -204,7 +229,7 @@ foreach gate $gates {
 }
 estimate_parasitics -placement
 set mean [mean_of [register_clock_pins core_clk] slow]
-set nets [tree_nets]
+set nets [tree_nets core_clk]
 set file [open $reports/cts_schedule.txt w]
 puts $file [format "core_clk register mean at the slow corner %.1f ps" $mean]
 puts $file [format "%-60s %8s %8s" gate intent achieved]

@@ -3,11 +3,10 @@ open_stage scan_stitch
 set reports $flow_out/reports
 file mkdir $reports
 
-# port buffers, then slew, load and fan-out repair; scan_en is held by case analysis and is
-# buffered only on request
+# port buffers, then slew, load and fan-out repair
 estimate_parasitics -placement
 buffer_ports
-repair_design {*}$::env(PNR_PORT_REPAIR_OPTIONS)
+repair_design_enable_free {*}$::env(PNR_PORT_REPAIR_OPTIONS)
 detailed_placement
 improve_placement
 check_placement

@@ -1,17 +1,25 @@
 source flow/settings.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-open_stage final corners
+
+# one round for each mode, each in a session of its own: func repairs the design, shift repairs
+# hold only, since its setup has several ns to spare
+set mode $::env(ECO_MODE)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_stage $input corners $mode
 set block [ord::get_db_block]
 set reports $flow_out/reports
 file mkdir $reports
 
 set_propagated_clock [all_clocks]
 set_thread_count $route_threads
-read_spef -corner slow $flow_out/final.spef
-read_spef -corner fast $flow_out/final.spef
-report_stage $reports/eco_before.txt
-report_clock_tree $reports/eco_before_tree.txt
+read_spef -corner slow $flow_out/$input.spef
+read_spef -corner fast $flow_out/$input.spef
+report_stage $reports/${output}_before.txt
+if {$mode eq "func"} {
+  report_clock_tree $reports/${output}_before_tree.txt
+}
 
 remove_fillers
 
@@ -24,8 +32,10 @@ foreach inst [$block getInsts] {
 # extracted wires put some ends back under the hold margin, which is kept here too: repaired to
 # zero, the rerouted nets missed hold again by 12 ps and six nets alone left the router five markers
 global_route -start_incremental
-repair_design
-repair_timing -setup
+if {$mode eq "func"} {
+  repair_design_enable_free -slew_margin $slew_margin
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # cells that kept their master stay where they are while the new and resized ones are legalized
@@ -54,8 +64,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# nets at the markers that the route left are routed again too
-set markers [open $reports/route_drc.rpt]
+# nets at the markers that the last route left are routed again too
+set markers [open $reports/[expr {$input eq "final" ? "route" : $input}]_drc.rpt]
 foreach {- name} [regexp -all -inline {net:(\S+)} [read $markers]] {
   set net [$block findNet $name]
   if {$net ne "NULL" && ![$net isSpecial]} {
@@ -72,20 +82,24 @@ dict for {name net} $changed {
 puts "eco: [llength [dict keys $changed]] nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
 
 filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $flow_out/eco.odb
-write_def $flow_out/eco.def
+write_db $flow_out/$output.odb
+write_def $flow_out/$output.def
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $flow_out/eco.spef
-read_spef -corner slow $flow_out/eco.spef
-read_spef -corner fast $flow_out/eco.spef
-report_stage $reports/eco.txt
-report_clock_tree $reports/eco_tree.txt
-report_checks -path_delay max -group_path_count 10 -format end > $reports/eco_paths.txt
-report_checks -path_delay min -group_path_count 10 -format end -scene fast >> $reports/eco_paths.txt
+write_spef $flow_out/$output.spef
+read_spef -corner slow $flow_out/$output.spef
+read_spef -corner fast $flow_out/$output.spef
+report_stage $reports/$output.txt
+if {$mode eq "func"} {
+  report_clock_tree $reports/${output}_tree.txt
+}
+report_checks -path_delay max -group_path_count 10 -format end > $reports/${output}_paths.txt
+report_checks -path_delay min -group_path_count 10 -format end -scene fast >> $reports/${output}_paths.txt
+report_checks -path_delay min -group_path_count 10 -format end -scene slow >> $reports/${output}_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${output}_paths.txt

@@ -188,7 +188,7 @@ foreach inst [$block getInsts] {
 }
 
 # placement regions: the AES units south of centre, the aligner in the open centre at mid-height
-proc make_region {name pattern boxes} {
+proc make_region {name pattern boxes {outside {}}} {
   set region [odb::dbRegion_create $::block $name]
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
@@ -200,7 +200,16 @@ proc make_region {name pattern boxes} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+    set cell [$inst getName]
+    if {[[$inst getMaster] isBlock] || ![string match $pattern $cell]} continue
+    set inside 1
+    foreach other $outside {
+      if {[string match $other $cell]} {
+        set inside 0
+        puts "floorplan: $cell stays out of region $name"
+      }
+    }
+    if {$inside} {
       $group addInst $inst
       incr count
     }
@@ -227,7 +236,8 @@ if {$rest > 0} {
   set aes_y2 [expr {$aes_y2 + [snap_up [expr {$rest / ($region_x2 - $beside_x1)}] $row_height]}]
   lappend aes_boxes [list $beside_x1 [expr {$aes_y1 + $south_height}] $region_x2 $aes_y2]
 }
-make_region keystream $keystream_cells $aes_boxes
+# the fifo's clock gate stays out, so that it can stand beside its memories, 70 um north of the region
+make_region keystream $keystream_cells $aes_boxes $keystream_outside
 
 # the aligner's region takes the mouth of the input staging gap west of the fifo, where the bank
 # mux and XOR meet both read buses, and the open centre east of it at mid-height, as far south as

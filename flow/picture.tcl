@@ -7,7 +7,7 @@ foreach lef $cell_lefs {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_def $flow_out/final.def
+read_def $::env(PICTURE_INPUT)
 
 # fill and the mesh above M7 hide the cells and signal wires, so both stay out of the picture
 set hidden {}

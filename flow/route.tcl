@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
-open_stage cts corners
+open_stage shift_hold corners
 set reports $flow_out/reports
 file mkdir $reports
 
@@ -58,7 +58,7 @@ report_stage $reports/route_global.txt
 
 # repair on the global routes, then route the changed nets again
 global_route -start_incremental
-repair_design
+repair_design_enable_free -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -18,6 +18,7 @@ foreach macro $macro_masters {
   lappend slow_libs $platform/lib/NLDM/$macro.lib
 }
 set func_sdc constraints/ula_func.sdc
+set mode_sdc [dict create func $func_sdc shift constraints/ula_shift.sdc]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
 # floorplan
@@ -39,6 +40,7 @@ set descriptors {fakeram_256x64 *}
 # placement regions
 set aligner_cells u_aligner*
 set keystream_cells u_keystream*
+set keystream_outside {u_keystream.u_fifo.*}
 set region_density 0.60
 set region_channel 4.0
 set region_gap 2.16
@@ -88,11 +90,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_gate_fanout 40
 set port_clock_window 30.0
 set hold_margin 10.0
+set slew_margin 5
 set hold_area_share 0.09
 set slvt_share 0.25
 
-# routing
-set signal_layers {M1 M7}
+# routing; signals stay off M1, where a router wire joining a cell pin over a V0 cut breaks
+# V0.M1.AUX.3 in the kit's deck
+set signal_layers {M2 M7}
 set clock_layers {M5 M7}
 set route_threads 8
 set memory_pin_layer M4
@@ -116,7 +120,13 @@ proc read_corner_libraries {} {
   }
 }
 
-proc open_stage {stage {timing 1}} {
+# one corner's libraries (SS, TT or FF); the memories keep their typical view
+proc corner_libraries {corner} {
+  lmap lib $::slow_libs { string map [list _SS_ _${corner}_] $lib }
+}
+
+# a session holds the constraints of one mode only
+proc open_stage {stage {timing 1} {mode func}} {
   if {$timing eq "corners"} {
     read_corner_libraries
   } elseif {$timing} {
@@ -124,9 +134,19 @@ proc open_stage {stage {timing 1}} {
   }
   read_db $::flow_out/$stage.odb
   if {$timing ne "0"} {
-    read_sdc $::func_sdc
+    read_sdc [dict get $::mode_sdc $mode]
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
   }
+}
+
+# the router's timer passes no slew through a cell whose input is held by case analysis, so the
+# scan enable's buffer tree was repaired as if each stage had a sharp input and sign-off found it
+# over the slew limit; the enable is freed for the repair and held at its func value again after it
+proc repair_design_enable_free {args} {
+  set enable [get_ports scan_en]
+  unset_case_analysis $enable
+  repair_design {*}$args
+  set_case_analysis 0 $enable
 }
