@@ -38,7 +38,7 @@ export EQUIV_CLOCKS := core_clk reg_clk
 export EQUIV_CONSTANTS := scan_en=0
 export EQUIV_REMOVED_PORTS := scan_out
 
-.PHONY: synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff \
+.PHONY: model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff \
   clean FORCE
 .SECONDARY:
 
@@ -302,3 +302,17 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
+
+# reference model against the FIPS-197 and TS 33.401 vectors, in both simulators, since the
+# testbench also runs verilated
+MODEL_FILES := model/ula_model.sv model/ula_model_check.sv
+MODEL_BUILD := build/model
+MODEL_ARGS ?=
+
+model-check:
+	@mkdir -p $(MODEL_BUILD)
+	$(SIM_RUN) $(MODEL_FILES) --top ula_model_check $(MODEL_ARGS) > $(MODEL_BUILD)/check_sim.log 2>&1 || { grep -v '^PASS' $(MODEL_BUILD)/check_sim.log; exit 1; }
+	@tail -1 $(MODEL_BUILD)/check_sim.log
+	verilator --binary --timing -j 1 --top-module ula_model_check --Mdir $(MODEL_BUILD)/verilator $(MODEL_FILES) > $(MODEL_BUILD)/verilator_build.log 2>&1 || { tail -20 $(MODEL_BUILD)/verilator_build.log; exit 1; }
+	$(MODEL_BUILD)/verilator/Vula_model_check $(MODEL_ARGS) > $(MODEL_BUILD)/check_verilator.log 2>&1 || { grep -v '^PASS' $(MODEL_BUILD)/check_verilator.log; exit 1; }
+	@grep '^MODEL PASS' $(MODEL_BUILD)/check_verilator.log

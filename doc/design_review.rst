@@ -69,27 +69,27 @@ Findings on the plan
      - An RVT tree with gates above the leaves gave about 420 ps of insertion at SS, over the 350 ps limit.
      - serious
      - LVT or SLVT clock cells, clock wires on M5 and above, gates as the last stage, the tree balanced to 300 ps.
-     - insertion delay at every sink at SS on the routed database (open: the design is not routed yet)
+     - ``make check-clock``: insertion delay at every sink at SS on the routed database against 350 ps (``runs/``)
    * - R11
      - The AES round loop is about 1,050 to 1,100 ps at SS in RVT with scan, OCV and uncertainty.
      - serious
      - LVT for the AES units and the round key from a register. A two-stage round with two interleaved counter blocks is the fallback.
-     - placed timing of the round loop at SS (``runs/``)
+     - placed timing of the round loop at SS: +33.6 ps in LVT, so the two-stage round is not used (``runs/placement.rst``)
    * - R12
      - Two AES units alone come to about 39,000 cells and 4,400 um2, which made the first outline 64% full.
      - moderate
      - The estimate and outline were derived again and the AES region is sized for 60% local density.
-     - cell count and area at first synthesis for ``AES_UNITS`` of 1 and 2 (``runs/``)
+     - cell count and area at first synthesis for ``AES_UNITS`` of 1 and 2 (``runs/sizing.rst``)
    * - R13
      - Side by side, the inner keystream regfile's 210 west-edge pins sat 0.1 um from the other's obstruction.
      - serious as drawn
      - The two regfiles are stacked, both R0, with their pin edges in line.
-     - the placement check of macro orientation; global route with no overflow at the macros (open: not routed yet)
+     - the placement check of macro orientation (``make check``); global route with no overflow, and detailed route with no violation after an M5 blockage over the pin column (``runs/route.rst``)
    * - R14
      - Port registers at 250 ps and 330 ps against a 300 ps mean meet 80 ps of skew but lie 50 ps from the mean, beyond the 47 ps that sign-off allows.
      - moderate
      - The AXI channel registers form one skew group within 30 ps of the mean at SS and FF.
-     - clock arrival of every port register against the mean at SS and FF (open: no clock tree yet)
+     - ``make check-clock``: clock arrival of every AXI port register against the mean at SS and FF
 
 Cases found on a second reading
 -------------------------------

@@ -185,7 +185,8 @@ proc hang_gate {gate target nets} {
   set near {}
   foreach entry $nets {
     lassign $entry net arrival x y
-    if {$arrival <= $wanted && $arrival >= $wanted - 40.0} {
+    # candidates a little late too: the trials below keep the one whose loads land nearest
+    if {$arrival <= $wanted + 20.0 && $arrival >= $wanted - 40.0} {
       lappend near [list $net [expr {abs($x - $gx) + abs($y - $gy)}]]
     }
   }
