@@ -2,6 +2,9 @@
 
 THREADS := 8
 
+# the installed flow's platform files, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
