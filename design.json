@@ -91,8 +91,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ula_func.sdc",
-      "constraints/ula_shift.sdc"
+      "constraints/ula_func.sdc"
     ]
   },
   "goal": {

@@ -67,3 +67,14 @@ scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "the asynchronous register-port reset enters only its own two-flop synchronizer"
+
+# outline fixed at RTL freeze: 56% utilization at 1.4:1 from the measured area
+[[goal]]
+figure = "die_width_um"
+min = 164.6
+max = 164.7
+
+[[goal]]
+figure = "die_height_um"
+min = 229.7
+max = 229.8

@@ -1,0 +1,92 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at SS in func mode
+for setup and at FF for hold, in ps; "flow" figures come from the flow's own
+reports, "sign-off" figures from ``signoff run``. The layout picture
+``layout.png`` is made by ``make picture`` (``flow/picture.tcl``) and reduced
+to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S1, ``AES_UNITS`` = 1
+     - 7ef0a92
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,015
+     - ``sizing.rst``
+   * - S2, ``AES_UNITS`` = 2
+     - 7ef0a92
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,846
+     - ``sizing.rst``
+   * - P1
+     - 7ef0a92
+     - detailed placement, ideal clocks (flow)
+     - +30.7
+     - 0
+     -
+     - 0 (trial route)
+     -
+     - 10,846 before repair
+     - ``placement.rst``
+   * - R1
+     - 030b9e9
+     - routed and ECO (flow)
+     - +28.5
+     - 0
+     - +10.9
+     - 0
+     - 0 (router)
+     - 12,799
+     - ``route.rst``
+   * - F1
+     - 030b9e9
+     - whole sign-off on R1's routed database
+     - +38.5
+     - 0
+     - +8.2 (func), -68.4 (shift)
+     - 0
+     - 2 (V0.M1.AUX.3)
+     - 12,749
+     - ``signoff-1.rst``
+   * - R2
+     - c91b373
+     - routed, ECO rounds in both modes (flow)
+     - +28.5
+     - 0
+     - +10.5
+     - 0
+     - 0 (router)
+     - 12,903
+     - ``signoff-2.rst``
+   * - F2
+     - c91b373
+     - whole sign-off on R2's database: SIGNOFF PASS
+     - +30.9
+     - 0
+     - +9.4 (both modes)
+     - 0
+     - 0
+     - 12,903
+     - ``signoff-2.rst``

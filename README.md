@@ -1,0 +1,150 @@
+# Gaylussite-ULA
+
+`ula` is the uplink layer-2 gather assembler of a 5G handset modem. It walks a
+ring of subPDU descriptors, gathers each IP packet's fragments over a 128-bit
+AXI4 read master, ciphers the PDCP payload with 128-NEA2 (two round-iterative
+AES-128 units), inserts the MAC, RLC and PDCP subheaders, and writes packed
+MAC transport blocks with their padding over a 128-bit AXI4 write master.
+Software programs it over a 32-bit request/acknowledge register port on its
+own clock. The block is implemented flat in ASAP7 at 1066.67 MHz with eight
+SRAM macros.
+
+<img src="runs/layout.png" width="300" alt="routed layout">
+
+The routed layout (`runs/layout.png`, made by `make picture` and reduced in
+size; fill and the M8/M9 mesh hidden). Input staging is the west column,
+output staging the east column, the keystream FIFO centre-west, contexts and
+descriptors on the north edge.
+
+## Targets and results
+
+Figures come from the run named in the last column; runs are listed in
+`runs/README.rst`. `signoff` gives SIGNOFF PASS on the routed database, and
+the project's own checks pass. Items that are not met stand in
+`signoff/pending` and under "Open items" below.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 1066.67 MHz (0.9375 ns) | +30.9 ps (func); +155 ps at TT, +219 ps at FF | F2 |
+| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; shift setup +4.3 ns | F2 |
+| hold at SS and FF, 8 ps uncertainty | 0 | +9.4 ps worst (FF), both modes | F2 |
+| AXI read / write port budgets | 375 ps / 470 ps each way | constrained as stated, met | F2 |
+| register port and `irq` | 2.0 ns each way | constrained as stated, met | F2 |
+| core_clk insertion at every sink, SS | at most 350 ps | 256.1 ps | F2, `check-clock` |
+| unscheduled skew | at most 80 ps | 24.1 ps | F2, `check-clock` |
+| scheduled offsets | within 15 ps of intent | input staging -29.7 and -41.7 ps for -30 (11.7 ps worst) | F2, `check-clock` |
+| AXI port registers against the mean | 30 ps at SS and FF | 6.9 ps (SS), 5.5 ps (FF) | F2, `check-clock` |
+| hold buffers at FF | under 9% of cell area | 1.79% (2,909 cells, 231 um2) | F2, `check-area` |
+| SLVT cells | at most 25% | 1.2% | F2, `check-area` |
+| utilization | 56% | 56% sizes the outline; 58.2% after routing | F2 |
+| outline | 1.4:1 | 164.646 x 229.77 um die (1.3955), 162.486 x 227.61 um core (1.4008) | F2, `check-area` |
+| signal routing | M1 to M7 | M2 to M7, nothing above M7 | F2, `check-layers` |
+| static IR drop | 2% per rail | 0.62% (4.3 mV), estimate (macro power as stated) | F2 |
+| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | F2 (`test=workload`) |
+| small packets (40 to 80 bytes) | reported | 2,766 bytes per 1,000 cycles | F2 (`test=small`) |
+| size | about 50,000 placed cells (estimate) | 85,017 placed cells, 12,903 um2 of cells | F2 (see `runs/sizing.rst`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | F2 |
+
+F2 is the whole sign-off run `make signoff SIGNOFF_ARGS="-j 4 --record"` on
+the routed database of commit c91b373 (record `runs/signoff-2.rst`, figures
+in `runs/signoff.csv`). Timing paths through the SRAM macros are estimates,
+because the macros have a typical timing view only; power and IR drop are
+estimates for the same reason.
+
+Sign-off's timing is the flat timing, since the block is one level.
+
+## Use
+
+The test command, also run by continuous integration:
+
+    make ci
+
+It runs the testbench with coverage and mutants (`signoff run
+signoff/ula.toml --only lock,design,bench,coverage,mutants`), synthesis and the flow through detailed
+placement with its checks (unconstrained endpoints, unmatched constraints,
+illegal macros, broken supplies), equivalence of the placed netlist with the
+RTL, `signoff run --early` on the placed DEF and the placement check
+(`flow/check_placement.tcl`). Other targets:
+
+| Target | Result |
+|---|---|
+| `make synth`, `floorplan`, `pdn`, `scan`, `place` | the stages to detailed placement, one database each in `build/flow/` |
+| `make cts`, `route`, `eco`, `gds`, `picture` | clock tree, routing, the ECO stage, the GDS and the layout picture |
+| `make own-checks` | the project's own checks on the routed database (below) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/handoff/` |
+| `make signoff` | every result from a clean checkout, then the whole sign-off run and the own checks |
+| `make model-check` | the reference model against FIPS-197 and TS 33.401 vectors |
+
+A stage reruns only when the content of its inputs changes. The tools that
+the project needs are `signoff` (the sign-off command; only its SIGNOFF PASS
+signs the design off), Verilator, OpenROAD and KLayout, and the synthesis,
+place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), with their versions.
+
+## RTL freeze
+
+The RTL is frozen at commit 16ae43c. Later RTL changes need a reason from a
+report, a review or a failing test. At the freeze the measured areas were
+10,820 um2 of standard cells at synthesis (76,136 cells; 12,903 um2 routed, run F2) and
+8,438 um2 of macros. With scan flops and taps, 56% utilization at 1.4:1 gives
+a core of 162.486 x 227.61 um (36,983 um2) and a die of 164.646 x 229.77 um
+(die_area_um2 37,831). The die's width and height are held by goals in
+`signoff/ula.toml`.
+
+## Own checks
+
+These cover what `signoff` does not measure. Each prints a PASS or FAIL line
+with its figure and was seen to fail on a broken input.
+
+| Target | Check | Result (F2) |
+|---|---|---|
+| scan shift through every chain on the routed netlist | `make check-scan-shift` | 8 chains (7 x 2,376 on core_clk, 85 on reg_clk) shift exactly their length |
+| no control output unknown after reset (four-state netlist simulation) | `make check-reset-x` | 8 control outputs known from cycle 6 of reset on |
+| insertion, skew, offsets, port-register window | `make check-clock` | see the table above |
+| hold-buffer area, SLVT share, utilization, outline | `make check-area` | see the table above |
+| pin sides | `make check-pins` | 493 signal pins on their interface edges |
+| routing layers | `make check-layers` | highest signal layer M7 |
+| floorplan and scan targets at placement (CI) | `make check` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the design, pipeline, sizes, clocks, floorplan, clock tree, power grid and test.
+- [doc/interface.rst](doc/interface.rst): ports, registers, descriptor and context formats, errors and resets.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each.
+- [tb/README.rst](tb/README.rst): the testbench runs.
+- [runs/README.rst](runs/README.rst): the table of runs and their records.
+
+## Open items
+
+Rows in `signoff/pending` (the project's own keys):
+
+- `placed_cells`: 85,017 placed cells against the requirements' estimate of
+  about 50,000 (`runs/sizing.rst`).
+- `limits_cells`: the locked planned size (100,000 cells) is twice the
+  requirements' estimate; it is listed rather than changed.
+- `utilization`: 58.2% after routing against the 56% that sized the outline.
+
+Known weaknesses, found by unit benches, review or reasoning, that no target
+covers:
+
+- The gather reader reaches 14.5 bytes a cycle, not 16, at a 256-cycle read
+  round trip, because a read ID stays busy until the aligner releases its
+  rows. The keystream (3.2 bytes a cycle) remains the limit of the workload.
+- Ring dispatch takes about 9 cycles per one-slot descriptor at a 256-cycle
+  round trip (2 cycles at 40), which limits very small packets.
+- The ring holding register is 32 words (2,048 flops) instead of two beats,
+  because eight ring fetches in flight can return beats back to back.
+- The walker does not check the reserved bits of a block descriptor, and a
+  fragment that wraps past address 2^40 is not handled.
+- The power grid has M7 straps under the M9 straps, besides the M5/M6 straps
+  and the M8/M9 mesh, because the grid generator would not join M6 to M8.
+- CI proves the placed netlist against the RTL; the routed netlist is proved
+  by sign-off's equiv and rtl checks, where 40 of 51,679 points rest on
+  random cycles. CI's own constraint check reads the func SDC only; the early
+  sign-off reads both modes. CI's grid check at global placement does not see
+  a missing M1 or M2 rail (sign-off's grid check does).
+- The hand-off Liberty leaves out exceptions with -through or -to, and the
+  hand-off SDCs source the sign-off port helper.
+- Timing through the SRAM macros, power and IR drop rest on typical-only macro
+  views and the macro power that the specification states.
