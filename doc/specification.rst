@@ -289,10 +289,12 @@ every sink. The clock gates of the staging banks, the keystream FIFO and AES
 registers, and the context memory form the last stage and drive their
 registers and macro clock pins directly, so they add no level to the tree.
 
-Offsets are scheduled where the timing asks for them. The staging macros are
-clocked early, so that their read data has more of the cycle, and the
-registers around the packing loop and the AES loop may move as groups, since
-skew inside a loop buys nothing. Every offset is listed with its reason, its
+Offsets are scheduled where the timing asks for them, in
+``flow/clock_schedule.tcl``. The input staging macros are clocked 30 ps
+early, so that their read data has more of the cycle and their inputs more
+hold margin. The registers around the packing loop and the AES loop may move
+as groups, since skew inside a loop buys nothing; placement showed no path
+there that needed it, so they carry no offset. Every offset is listed with its reason, its
 intent and its value at SS, and must come within 15 ps of intent. Unscheduled
 skew stays within 80 ps. Hold buffers are kept under 9% of standard-cell area
 at FF, and SLVT cells under 25% of all cells.
@@ -300,8 +302,10 @@ at FF, and SLVT cells under 25% of all cells.
 Power grid
 ----------
 
-M1 rails feed M5 and M6 straps, which rise to an M8 and M9 mesh that carries
-only supply and forms the block's pins. The macros join the grid on their M4
+M1 rails feed M5 and M6 straps, which rise through M7 straps to an M8 and M9
+mesh that carries only supply and forms the block's pins. The M7 straps lie
+under the M9 straps and are there because the grid generator does not join
+M6 to M8 directly. The macros join the grid on their M4
 pins through the M5 straps that cross them. The static drop is held to 2% per
 rail with 5 mW for each 256x128, 3 mW for the 64x256 and the 256x64, and 2 mW
 for each 128x64 macro.

@@ -145,6 +145,6 @@ covers:
   sign-off reads both modes. CI's grid check at global placement does not see
   a missing M1 or M2 rail (sign-off's grid check does).
 - The hand-off Liberty leaves out exceptions with -through or -to, and the
-  hand-off SDCs source the sign-off port helper.
+  hand-off SDCs source the sign-off command's port procedures.
 - Timing through the SRAM macros, power and IR drop rest on typical-only macro
   views and the macro power that the specification states.
