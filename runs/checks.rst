@@ -1,0 +1,56 @@
+Own checks seen to fail
+=======================
+
+Every check that the project writes was run once on a deliberately broken
+input and failed. The broken inputs were made in scratch folders and are not
+kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Result
+   * - ``make model-check``
+     - one ciphertext digit of 128-EEA2 test set 3 changed
+     - 3 FAIL lines for set 3, ``MODEL FAIL``, exit 1
+   * - global-placement constraint check (``flow/checks.tcl``)
+     - ``reg_req`` misspelled ``reg_reqq`` in the func SDC
+     - ``FLOW CHECK FAIL constraints: get_ports reg_reqq ... matches nothing``
+   * - global-placement endpoint check
+     - one keystream register clocked from ``reg_req`` in the netlist
+     - ``FLOW CHECK FAIL endpoints: ... is unconstrained in func mode``
+   * - global-placement macro check
+     - the descriptor memory moved 2 um north; a FIFO half moved onto the other
+     - ``... leaves the core``; ``... overlaps u_keystream.u_fifo.u_macro_high``
+   * - global-placement supply check
+     - one flop's VDD disconnected; the VSS straps on M5 removed
+     - ``... /VDD is not on its supply net``; ``the VSS grid is not whole``
+   * - equivalence (``make equiv``)
+     - the ``irq`` output buffer changed to an inverter
+     - NOT-EQUIVALENT at output ``irq``, exit 1
+   * - placement check (``make check``)
+     - input staging bank 0 turned from S to N in the placed DEF
+     - exit 1 with that macro's orientation line failing
+   * - ``make check-scan-shift``
+     - chain 3's 100th flop fed from the 89th
+     - chain 3 shows 2,366 shifts, 2,376 expected
+   * - ``make check-reset-x``
+     - ``core_rst_n`` disconnected from its input buffer
+     - 7 of 8 control outputs unknown
+   * - ``make check-clock``
+     - staging bank 0's gate moved onto the root net; a missing SPEF
+     - offset -156.0 against -60, miss 96 ps; could not run, exit 2
+   * - ``make check-area``
+     - die widened by 5 um
+     - ratio 1.3535, 3.32% off
+   * - ``make check-pins``
+     - ``axi_wr_wvalid`` moved to the west edge
+     - FAIL
+   * - ``make check-layers``
+     - an M8 stub added to ``axi_rd_arvalid``
+     - 1 net above M7
+
+One gap was seen: the global-placement grid check, which runs in the grid
+checker's floorplan mode, does not notice missing M1 or M2 rails. Sign-off's
+grid check reads the finished grid.
