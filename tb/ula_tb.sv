@@ -1082,6 +1082,8 @@ class ula_tb_bench;
     program_ring(40'h80_0000_6000, 128);
     set_irq_enable(1);
     set_memory_timing(100, 250, 70, 70, 80, 80, 40);
+    // hold each block's last B response so that IDLE stays 0 across the commits below
+    wr.b_hold_last = 1500;
     enable();
 
     // traffic on 30 and 31 while the port reads and commits
@@ -1093,6 +1095,18 @@ class ula_tb_bench;
     start_a = shadow[30];
     post(first, plan.size(), 0);
     wait_writes(1);
+
+    // a commit that enables a disabled row while running
+    c = random_context(2'd0, 0, 1);
+    reg_read_word(REG_STATUS, status_before);
+    ctx_commit(41, context_pack(c), refused);
+    reg_read_word(REG_STATUS, status_after);
+    if (refused)
+      fail("commit enabling a disabled bearer refused while running");
+    if (status_before[0] || status_after[0])
+      fail("traffic was idle around the commit enabling bearer 41; the check did not run");
+    shadow[41] = c;
+    bearer_used[41] = 1;
 
     for (int round = 0; round < 3; round++) begin
       int unsigned delta;
@@ -1134,14 +1148,9 @@ class ula_tb_bench;
     ctx_read(40, row);
     if (row !== context_pack(c))
       fail("disabled bearer 40 reads back wrong after commit");
-    c = random_context(2'd0, 0, 1);
-    ctx_commit(41, context_pack(c), refused);
-    if (refused)
-      fail("commit enabling a disabled bearer refused while running");
-    shadow[41] = c;
-    bearer_used[41] = 1;
 
     settle(done_total + 3, 300000, stopped);
+    wr.b_hold_last = 0;
     check_segment(first, plan.size(), 0, -1, -1);
 
     // idle: commits succeed; new keys apply to later packets only
