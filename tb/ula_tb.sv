@@ -91,8 +91,9 @@ class ula_tb_bench;
     port.access(1, address, value, unused);
   endtask
 
+  // reg_wdata carries a changing pattern on reads, because a read must ignore it
   task reg_read_word(input logic [9:0] address, output logic [31:0] value);
-    port.access(0, address, 32'h0, value);
+    port.access(0, address, 32'h5A5A_A5A5 ^ 32'(port.accesses), value);
   endtask
 
   task reg_expect(input logic [9:0] address, input logic [31:0] expected, input string what);
@@ -1188,6 +1189,7 @@ class ula_tb_bench;
     logic [31:0] value;
     longint unsigned reads;
     bit stopped;
+    int unsigned saved_gap;
     watchdog_cycles = 400000;
     bearers_mixed(50);
     set_irq_enable(1);
@@ -1235,10 +1237,14 @@ class ula_tb_bench;
     enable();
     set_memory_timing(8, 120, 85, 85, 85, 85, 30);
     first = plan.size();
+    // fragments of this block share no 16-byte line, so a read is seen for the right descriptor
+    saved_gap = fragment_gap_min;
+    fragment_gap_min = 32;
     void'(add_block(new_block_address(2000), 2000));
     void'(add_subpdu(50, 300, 1, 0, 0, -1));
     partial = add_subpdu(51, 500, 5, 7, 0, -1);
     void'(add_subpdu(52, 400, 2, 0, 1, -1));
+    fragment_gap_min = saved_gap;
     finish = plan.size();
     post(first, partial, 0);
     place(partial);
@@ -1258,6 +1264,15 @@ class ula_tb_bench;
     if (fragments_read(partial))
       fail("a descriptor read before all of its slots were posted");
     reg_expect(REG_RING_NEXT, plan[partial].slot, "RING_NEXT with a descriptor half posted");
+
+    // a read of RING_POSTED with a later slot on reg_wdata must not post that slot
+    port.access(0, REG_RING_POSTED, 32'((plan[partial].position + 3) % ring_slots), value);
+    if (value != 32'((plan[partial].position + 1) % ring_slots))
+      fail($sformatf("RING_POSTED reads %0d, expected %0d", value, (plan[partial].position + 1) % ring_slots));
+    wait_core(1500);
+    if (fragments_read(partial))
+      fail("a descriptor read after a read of RING_POSTED");
+    reg_expect(REG_RING_POSTED, 32'((plan[partial].position + 1) % ring_slots), "RING_POSTED after a read");
     reg_expect(REG_BLOCKS_DONE, done_total, "BLOCKS_DONE with the block still open");
     publish(tail);
     settle(done_total + 1, 100000, stopped);
@@ -1550,6 +1565,8 @@ class ula_tb_bench;
     int after = -1;
     int unsigned cause;
     int unsigned bearers[$] = '{60, 61};
+    longint unsigned bad_line = 0;
+    int unsigned log_start = 0;
     logic [7:0][63:0] words;
     logic [31:0] value;
     bit stopped;
@@ -1586,6 +1603,16 @@ class ula_tb_bench;
         rd.add_error(ring_base + 16 * (tail % ring_slots), ring_base + 16 * (tail % ring_slots) + 15, resp);
         bad = add_subpdu(61, 300, 3, 0, 1, -1);
         void'(fill_block(600, 40, 250, 3, bearers, 3));
+      end
+      17: begin
+        // long read latency fills the command FIFOs, so the walker parses far behind its ring fetches
+        cause = CAUSE_RING_READ;
+        set_memory_timing(200, 256, 85, 90, 85, 90, 30);
+        block = fill_block(8000, 40, 120, 1, bearers, 46);
+        bad_line = ring_base + 16 * ((tail + 40) % ring_slots);
+        rd.add_error(bad_line, bad_line + 15, resp);
+        void'(fill_block(600, 40, 250, 3, bearers, 3));
+        log_start = rd.request_log.size();
       end
       2: begin
         cause = CAUSE_DATA_READ;
@@ -1690,6 +1717,19 @@ class ula_tb_bench;
     settle(32'hFFFF_FFFF, 150000, stopped);
     if (!stopped)
       fail($sformatf("no stop for error cause %0d", cause));
+
+    // dispatch stops at the first slot of the failing fetch
+    if (kind == 17) begin
+      for (int r = log_start; r < rd.request_log.size(); r++)
+        if (rd.request_log[r].id == 16 && rd.request_log[r].address <= bad_line &&
+            bad_line < rd.request_log[r].address + 16 * rd.request_log[r].beats) begin
+          bad = index_of_slot(first, finish, int'((rd.request_log[r].address - ring_base) / 16));
+          break;
+        end
+      if (bad < 0 || bad <= block + 30)
+        fail($sformatf("bench: ring fetch of slot %0d not found or too early", (bad_line - ring_base) / 16));
+      set_memory_timing(8, 150, 85, 90, 85, 90, 30);
+    end
     check_segment(first, finish, cause, bad, after);
 
     // setting ENABLE while stopped does nothing
@@ -1762,6 +1802,7 @@ class ula_tb_bench;
     end
     for (int kind = 4; kind <= 16; kind++)
       error_scenario(kind, 2'd0);
+    error_scenario(17, 2'd2);
     verify_contexts = 1;
     check_contexts();
   endtask
