@@ -63,9 +63,12 @@ Before and after
      - passed
      - 99.1% / 98.6%, 90% of all and 85% of control
 
-Three mutants survived inside the bars (output staging bank 1's enable stuck
-at 1, the core side's busy level reset to 1, and a walker parse-state bit);
-each is answered in the testbench or explained in ``tb/README.rst``.
+Three mutants of the all-modules draw survived inside the bars, and three of
+the control draw. Later testbench changes catch the register bridge that
+drops busy early (11), a read that writes ``RING_POSTED`` (92) and a late
+ring-fetch error that stops at the wrong slot (93); a bench and mutants run
+afterwards caught 28 of 30 and 19 of 20. The three left are explained in the
+README's open items.
 
 What was not checked: the DRC deck ran on 79 of the die's 391 windows;
 timing through the SRAM macros, power and IR drop rest on typical-only macro

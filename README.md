@@ -125,6 +125,20 @@ Rows in `signoff/pending` (the project's own keys):
   requirements' estimate; it is listed rather than changed.
 - `utilization`: 58.2% after routing against the 56% that sized the outline.
 
+Mutants that survive the testbench (28 of 30 and 19 of 20 control mutants
+caught, run `signoff run signoff/ula.toml --only bench,mutants` after the
+last testbench change), each with its reason:
+
+- Output staging bank 1's enable stuck at 1 (`ula_writer.sv:195`) changes
+  only `axi_wr_wdata` while `axi_wr_wvalid` is low, which the interface
+  leaves undefined.
+- A walker parse-state bit stuck at 0 (`ula_walker.sv:424`) differs only in a
+  state the walker never enters; it is equivalent, but its proof did not
+  finish.
+- The gather reader taking a fragment one cycle late (`ula_gather_reader.sv:96`)
+  costs one cycle a fragment and breaks no stated rule (51,128 against
+  51,127 cycles on the workload).
+
 Known weaknesses, found by unit benches, review or reasoning, that no target
 covers:
 
