@@ -75,3 +75,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_bytes_per_kcycle"
 min = 3072
+
+# outline fixed at RTL freeze: 56% utilization of the frozen netlist with scan and taps, at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 37900
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.38
+max = 1.42
