@@ -190,6 +190,14 @@ whenever the core domain is out of reset, because staging space is reserved
 before each AR is issued. Every AXI input is taken into a register slice
 before it is used.
 
+Gather bursts are issued at up to one AR a cycle. A fragment that lies within
+one 256-byte block takes one burst, and the ARs of consecutive such fragments
+of one subPDU are issued on consecutive cycles when the subPDU has been
+dispatched, the next read ID is free, input staging has 16 free rows, no ring
+fetch is waiting and ``axi_rd_arready`` is high. IDs are taken in turn from 0
+to 15, and an ID is free again once the aligner has read the rows of its
+burst.
+
 The block is sized for a read round trip of up to 256 core_clk cycles from AR
 handshake to the last R beat. A longer round trip loses throughput but not
 data.
@@ -380,7 +388,9 @@ Opens a transport block.
      - 39:0
      - Block buffer address, a multiple of 64.
 
-Other bits are reserved and must be 0.
+Other bits are reserved and must be 0. A block descriptor with a reserved bit
+set, or whose buffer would run past the top of the 40-bit address space
+(address plus size above 2\ :sup:`40`), stops the ring with cause ``KIND``.
 
 SubPDU descriptor (kind 0, one to four slots)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,8 +428,13 @@ word in the last slot is ignored.
      - 55:40
      - Fragment length in bytes, 1 to 65535.
 
-The packet is the fragments' bytes in order. Its length is the sum of the
-fragment lengths.
+Other bits are ignored. The packet is the fragments' bytes in order. Its
+length is the sum of the fragment lengths.
+
+A fragment whose bytes would run past the top of the 40-bit address space
+(address plus length above 2\ :sup:`40`) stops the ring with cause
+``LENGTH``. The subPDU is not dispatched, so none of its reads is issued, and
+no read burst ever wraps to address 0.
 
 Bearer context
 --------------
@@ -550,13 +565,13 @@ its own block failed.
      - A write response was an error. That block is failed.
    * - 4
      - ``KIND``
-     - A descriptor's kind is 2 or 3, or a block descriptor has size 0 or an address that is not a multiple of 64.
+     - A descriptor's kind is 2 or 3, or a block descriptor has size 0, an address that is not a multiple of 64, a reserved bit set, or a buffer that runs past the top of the address space.
    * - 5
      - ``FRAGMENTS``
      - A subPDU's fragment count is 0.
    * - 6
      - ``LENGTH``
-     - A fragment length is 0, or the MAC SDU is longer than 65535 bytes.
+     - A fragment length is 0, a fragment runs past the top of the address space, or the MAC SDU is longer than 65535 bytes.
    * - 7
      - ``OFFSET``
      - The cipher offset is not below the packet length, whether ciphering is on or not.
