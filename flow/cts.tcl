@@ -241,6 +241,52 @@ foreach gate $gates {
 }
 close $file
 
+# reg_clk tree brought to core_clk's insertion. Shift mode clocks both trees from one edge, so
+# a short reg_clk tree made every path between the two a hold miss, each closed by its own hold
+# buffers; a buffer chain at the reg_clk root takes the difference out once, at the tree
+proc root_buffer {port master index} {
+  set bterm [$::block findBTerm $port]
+  set net [$bterm getNet]
+  set chain [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${port}_delay$index"]
+  set output [odb::dbNet_create $::block "${port}_delay${index}_net"]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$chain findITerm A] connect $net
+  [$chain findITerm Y] connect $output
+  # beside the port, inside the core; legalizing spreads the chain
+  set box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * [$::block getDbUnitsPerMicron])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * [$::block getDbUnitsPerMicron])}]
+  $chain setLocation $x $y
+  $chain setPlacementStatus PLACED
+}
+
+set reg_pins [register_clock_pins reg_clk]
+set core_mean [mean_of [register_clock_pins core_clk] slow]
+set file [open $reports/cts_reg_clk.txt w]
+puts $file [format "core_clk register mean at the slow corner %.1f ps" $core_mean]
+puts $file [format "reg_clk register mean before %.1f ps" [mean_of $reg_pins slow]]
+# each buffer adds about the same delay, so the chain stops at the count nearest the core mean
+set index 0
+set reg_mean [mean_of $reg_pins slow]
+set step 0.0
+while {$reg_mean + $step / 2.0 < $core_mean} {
+  root_buffer $reg_clock_port $reg_clock_buffer $index
+  estimate_parasitics -placement
+  incr index
+  set step [expr {[mean_of $reg_pins slow] - $reg_mean}]
+  set reg_mean [expr {$reg_mean + $step}]
+}
+puts $file [format "reg_clk register mean after %d buffers %.1f ps" $index [mean_of $reg_pins slow]]
+close $file
+detailed_placement
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $func_sdc

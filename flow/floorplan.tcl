@@ -108,8 +108,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set area [expr {($logic_area + $macro_area + [taps_area $width $height]) / $utilization}]
   set width [expr {sqrt($area / $aspect)}]
 }
-set core_width [snap $width $site_width]
-set core_height [snap [expr {$core_width * $aspect}] $row_height]
+set derived_width [snap $width $site_width]
+set derived_height [snap [expr {$derived_width * $aspect}] $row_height]
+puts [format "floorplan: derived core %.3f x %.3f um" $derived_width $derived_height]
+
+# the outline was fixed at RTL freeze by the derivation above; later netlists are held to it and
+# their utilization is reported against it
+lassign $frozen_core core_width core_height
+set frozen_utilization [expr {($logic_area + $macro_area + [taps_area $core_width $core_height]) / ($core_width * $core_height)}]
+puts [format "floorplan: frozen core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height [expr {100 * $frozen_utilization}]]
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]

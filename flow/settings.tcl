@@ -26,6 +26,7 @@ set top ula
 set site asap7sc7p5t
 set utilization 0.56
 set aspect 1.4
+set frozen_core {162.486 227.61}
 set core_margin 1.08
 set staging_band 16.0
 set macro_halo 1.08
@@ -88,6 +89,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_gate_fanout 40
+set reg_clock_buffer BUFx4_ASAP7_75t_L
 set port_clock_window 30.0
 set hold_margin 10.0
 set slew_margin 5
