@@ -38,7 +38,7 @@ export EQUIV_CLOCKS := core_clk reg_clk
 export EQUIV_CONSTANTS := scan_en=0
 export EQUIV_REMOVED_PORTS := scan_out
 
-.PHONY: model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes \
+.PHONY: model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes \
   clean FORCE
 .SECONDARY:
 
@@ -207,6 +207,15 @@ hold-classes:
 	@mkdir -p $(LOGS)
 	HOLD_STAGE=eco $(PNR_RUN) flow/hold_report.tcl > $(LOGS)/hold_classes.log 2>&1
 	@cat $(FLOW)/reports/hold_classes_eco.txt
+
+# worst slack of each memory path class and loop; the parasitics may be sign-off's own
+CLASS_SLOW_SPEF ?= $(FLOW)/eco.spef
+CLASS_FAST_SPEF ?= $(FLOW)/eco.spef
+path-classes:
+	@mkdir -p $(LOGS)
+	CLASS_SLOW_SPEF=$(CLASS_SLOW_SPEF) CLASS_FAST_SPEF=$(CLASS_FAST_SPEF) CLASS_REPORT=$(FLOW)/reports/path_classes.txt \
+	  $(PNR_RUN) flow/path_classes.tcl > $(LOGS)/path_classes.log 2>&1
+	@cat $(FLOW)/reports/path_classes.txt
 
 $(PLACED_DEF): $(FLOW)/detail_place.odb
 

@@ -1,0 +1,74 @@
+source flow/settings.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+
+# worst setup slack at SS and worst hold slack at FF of each memory path class and loop, in func
+# mode, on a routed database with the parasitics given
+set stage [expr {[info exists ::env(CLASS_STAGE)] ? $::env(CLASS_STAGE) : "eco"}]
+set slow_spef $::env(CLASS_SLOW_SPEF)
+set fast_spef $::env(CLASS_FAST_SPEF)
+set output $::env(CLASS_REPORT)
+open_stage $stage corners func
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+set_propagated_clock [all_clocks]
+
+set input_staging {u_gather_reader.g_bank[*].u_stage.u_macro}
+set output_staging {u_writer.g_bank[*].u_stage.u_macro}
+set keystream_fifo {u_keystream.u_fifo.u_macro_*}
+set contexts {u_walker.u_context.u_macro}
+set descriptors {u_walker.u_descriptors.u_macro}
+set aes_state {u_keystream.g_unit[*].u_aes.state[*]*}
+set pack_loop {u_aligner.u_pack.fill[*]* u_aligner.u_pack.residual[*]*}
+
+# class name, then -from and -to patterns (cells); an empty pattern leaves that side open
+set classes [list \
+  [list "input staging read into the bank mux and XOR" $input_staging {}] \
+  [list "R capture into input staging" {} $input_staging] \
+  [list "aligner into output staging" {} $output_staging] \
+  [list "output staging read to the write port" $output_staging {}] \
+  [list "keystream FIFO read" $keystream_fifo {}] \
+  [list "keystream FIFO write" {} $keystream_fifo] \
+  [list "context read" $contexts {}] \
+  [list "context write-back" {} $contexts] \
+  [list "descriptor read" $descriptors {}] \
+  [list "descriptor write" {} $descriptors] \
+  [list "AES round loop" $aes_state $aes_state] \
+  [list "aligner fill-level loop" $pack_loop $pack_loop]]
+
+proc worst {kind scene from to} {
+  set args [list -path_delay $kind -scene $scene -group_path_count 1 -sort_by_slack]
+  if {[llength $from]} {
+    set cells [get_cells $from]
+    if {![llength $cells]} { error "path classes: $from matches nothing" }
+    lappend args -from $cells
+  }
+  if {[llength $to]} {
+    set cells [get_cells $to]
+    if {![llength $cells]} { error "path classes: $to matches nothing" }
+    lappend args -to $cells
+  }
+  set best ""
+  foreach path [find_timing_paths {*}$args] {
+    set slack [get_property $path slack]
+    if {$best eq "" || $slack < [lindex $best 0]} {
+      set best [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {$best eq ""} {
+    error "path classes: no path from {$from} to {$to}"
+  }
+  return $best
+}
+
+set out [open $output w]
+puts $out "func mode, $stage, setup at SS and hold at FF, slack in ps"
+puts $out [format "%-46s %8s %8s  %s" class setup hold "worst setup path"]
+foreach class $classes {
+  lassign $class name from to
+  lassign [worst max slow $from $to] setup start end
+  lassign [worst min fast $from $to] hold
+  puts $out [format "%-46s %+8.1f %+8.1f  %s -> %s" $name $setup $hold $start $end]
+}
+close $out
+puts [read [open $output]]
