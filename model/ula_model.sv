@@ -313,4 +313,30 @@ package ula_model;
       block.push_back(8'h00);
   endfunction
 
+  // descriptor checks, as error causes
+
+  localparam int unsigned CAUSE_NONE   = 0;
+  localparam int unsigned CAUSE_KIND   = 4;
+  localparam int unsigned CAUSE_LENGTH = 6;
+
+  localparam longint unsigned ADDRESS_TOP = 64'd1 << 40;
+
+  function automatic int unsigned block_cause(logic [63:0] word0, logic [63:0] word1);
+    longint unsigned address = 64'(word1[39:0]);
+    longint unsigned size = 64'(word0[27:8]);
+    if (word0[1:0] != 2'd1 || word0[7:2] != 0 || word0[63:28] != 0 || word1[63:40] != 0)
+      return CAUSE_KIND;
+    if (size == 0 || address % 64 != 0 || address + size > ADDRESS_TOP)
+      return CAUSE_KIND;
+    return CAUSE_NONE;
+  endfunction
+
+  function automatic int unsigned fragment_cause(logic [63:0] word);
+    longint unsigned address = 64'(word[39:0]);
+    longint unsigned length = 64'(word[55:40]);
+    if (length == 0 || address + length > ADDRESS_TOP)
+      return CAUSE_LENGTH;
+    return CAUSE_NONE;
+  endfunction
+
 endpackage

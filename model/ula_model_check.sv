@@ -322,12 +322,68 @@ module ula_model_check;
     end
   endfunction
 
+  function automatic void check_block_cause(string what, logic [63:0] word0, logic [63:0] word1,
+                                             int unsigned expected);
+    int unsigned actual = block_cause(word0, word1);
+    report(actual == expected, $sformatf("block %s cause %0d expected %0d", what, actual, expected));
+  endfunction
+
+  function automatic void check_fragment_cause(string what, logic [63:0] word, int unsigned expected);
+    int unsigned actual = fragment_cause(word);
+    report(actual == expected, $sformatf("fragment %s cause %0d expected %0d", what, actual, expected));
+  endfunction
+
+  function automatic logic [63:0] block_head(logic [19:0] size);
+    return {36'd0, size, 8'h01};
+  endfunction
+
+  function automatic logic [63:0] fragment(logic [39:0] address, logic [15:0] length);
+    return {8'd0, length, address};
+  endfunction
+
+  function automatic void check_descriptors();
+    int unsigned reserved[4] = '{2, 7, 28, 63};
+
+    check_block_cause("legal", block_head(20'd1000), 64'h80_0000_0040, CAUSE_NONE);
+    check_block_cause("size 0", block_head(20'd0), 64'h80_0000_0040, CAUSE_KIND);
+    check_block_cause("address 32 past a line", block_head(20'd1000), 64'h80_0000_0060, CAUSE_KIND);
+    check_block_cause("kind 3", block_head(20'd1000) | 64'd2, 64'h80_0000_0040, CAUSE_KIND);
+
+    // reserved bits, at each end of each field
+    foreach (reserved[i])
+      check_block_cause($sformatf("word 0 bit %0d", reserved[i]), block_head(20'd1000) | 64'd1 << reserved[i],
+                        64'h80_0000_0040, CAUSE_KIND);
+    check_block_cause("word 1 bit 40", block_head(20'd1000), 64'h80_0000_0040 | 64'd1 << 40, CAUSE_KIND);
+    check_block_cause("word 1 bit 63", block_head(20'd1000), 64'h80_0000_0040 | 64'd1 << 63, CAUSE_KIND);
+
+    // buffers at the top of the address space
+    check_block_cause("ending at 2^40", block_head(20'd1024), 64'hFF_FFFF_FC00, CAUSE_NONE);
+    check_block_cause("one byte past 2^40", block_head(20'd1025), 64'hFF_FFFF_FC00, CAUSE_KIND);
+    check_block_cause("last line", block_head(20'd64), 64'hFF_FFFF_FFC0, CAUSE_NONE);
+    check_block_cause("last line and a byte", block_head(20'd65), 64'hFF_FFFF_FFC0, CAUSE_KIND);
+    check_block_cause("largest below the top", block_head(20'hFFFFF), 64'hFF_FFF0_0000, CAUSE_NONE);
+    check_block_cause("largest across the top", block_head(20'hFFFFF), 64'hFF_FFF0_0040, CAUSE_KIND);
+    check_block_cause("largest across 2^39", block_head(20'hFFFFF), 64'h7F_FFFF_FFC0, CAUSE_NONE);
+
+    check_fragment_cause("legal", fragment(40'h12_3456_789A, 16'd1500), CAUSE_NONE);
+    check_fragment_cause("length 0", fragment(40'h12_3456_789A, 16'd0), CAUSE_LENGTH);
+    check_fragment_cause("ignored bits", fragment(40'h12_3456_789A, 16'd1500) | 64'hFF << 56, CAUSE_NONE);
+    check_fragment_cause("last byte", fragment(40'hFF_FFFF_FFFF, 16'd1), CAUSE_NONE);
+    check_fragment_cause("last byte and one past", fragment(40'hFF_FFFF_FFFF, 16'd2), CAUSE_LENGTH);
+    check_fragment_cause("ending at 2^40", fragment(40'hFF_FFFF_FF9C, 16'd100), CAUSE_NONE);
+    check_fragment_cause("one byte past 2^40", fragment(40'hFF_FFFF_FF9C, 16'd101), CAUSE_LENGTH);
+    check_fragment_cause("longest ending at 2^40", fragment(40'hFF_FFFF_0001, 16'hFFFF), CAUSE_NONE);
+    check_fragment_cause("longest one past", fragment(40'hFF_FFFF_0002, 16'hFFFF), CAUSE_LENGTH);
+    check_fragment_cause("longest, high bits not all ones", fragment(40'hFE_FFFF_FFFF, 16'hFFFF), CAUSE_NONE);
+  endfunction
+
   initial begin
     check_aes();
     check_nea2();
     check_headers();
     check_subpdu();
     check_padding();
+    check_descriptors();
 
     if (failures == 0) begin
       $display("MODEL PASS");

@@ -382,6 +382,8 @@ module ula_walker
   logic [2:0]   parse_left;
   logic [18:0]  parse_length;
   logic         parse_zero;
+  logic         parse_far;
+  logic         parse_reserved;
   logic         parse_last;
   logic [2:0]   parse_frags;
   logic [5:0]   parse_bearer;
@@ -394,7 +396,13 @@ module ula_walker
   logic [18:0]  length_sum;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]   parse_delta;
+  logic [17:0]  frag_top;
+  logic [21:0]  block_top;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic         frag_zero;
+  logic         frag_far;
+  logic         block_bad;
+  logic         block_far;
   logic         ring_hit;
   logic         parse_completes;
   logic         parse_stages;
@@ -406,6 +414,17 @@ module ula_walker
   assign length_sum  = parse_length + {3'd0, word_length};
   assign parse_delta = parse_pos - ring_error_pos;
   assign ring_hit    = ring_error & !parse_delta[7];
+
+  // low address bits plus length above 2^16 is the carry out of address + length + 0xffff, summed
+  // in carry-save form so that one carry chain does both the add and the compare
+  assign frag_zero = (word_length == 16'd0);
+  assign frag_top  = {2'd0, ~(word[15:0] ^ word_length)} + {1'b0, word[15:0] | word_length, 1'b0};
+  assign frag_far  = (&word[39:16]) & frag_top[17];
+
+  // the same for a block buffer, on the low 20 address bits and the size from word 0
+  assign block_bad = (parse_size == 20'd0) | (word[5:0] != 6'd0) | (word[63:40] != 24'd0) | parse_reserved;
+  assign block_top = {2'd0, ~(word[19:0] ^ parse_size)} + {1'b0, word[19:0] | parse_size, 1'b0};
+  assign block_far = (&word[39:20]) & block_top[21];
 
   always_comb begin
     parse_completes = 1'b0;
@@ -445,17 +464,19 @@ module ula_walker
       end
       PARSE_FRAG: begin
         if (ring_hit) parse_record.cause = CAUSE_RING_READ;
-        else if (parse_zero || word_length == 16'd0) parse_record.cause = CAUSE_LENGTH;
+        else if (parse_zero || frag_zero || parse_far || frag_far) parse_record.cause = CAUSE_LENGTH;
       end
       PARSE_BLOCK: begin
         parse_record.block = 1'b1;
         if (ring_hit) parse_record.cause = CAUSE_RING_READ;
-        else if (parse_size == 20'd0 || word[5:0] != 6'd0) parse_record.cause = CAUSE_KIND;
+        else if (block_bad || block_far) parse_record.cause = CAUSE_KIND;
       end
       default: ;
     endcase
   end
 
+  // a block or fragment past the top of the address space leaves the parse running, to keep the
+  // carry chains off the parse state; its record still stops the ring at the check
   always_ff @(posedge clk) begin
     if (reset || !running) begin
       parse_state     <= PARSE_HEAD;
@@ -476,11 +497,11 @@ module ula_walker
         end
         PARSE_FRAG: begin
           if (parse_completes) begin
-            if (parse_record.cause != CAUSE_NONE) parse_state <= PARSE_DEAD;
+            if (ring_hit || parse_zero || frag_zero) parse_state <= PARSE_DEAD;
             else parse_state <= parse_odd ? PARSE_HEAD : PARSE_SKIP;
           end
         end
-        PARSE_BLOCK: parse_state <= (parse_record.cause != CAUSE_NONE) ? PARSE_DEAD : PARSE_HEAD;
+        PARSE_BLOCK: parse_state <= (ring_hit || block_bad) ? PARSE_DEAD : PARSE_HEAD;
         PARSE_SKIP:  parse_state <= PARSE_HEAD;
         default: ;
       endcase
@@ -490,18 +511,21 @@ module ula_walker
   always_ff @(posedge clk) begin
     if (parse_take) begin
       if (parse_state == PARSE_HEAD) begin
-        parse_last   <= word[2];
-        parse_frags  <= word[5:3];
-        parse_left   <= word[5:3];
-        parse_bearer <= word[13:8];
-        parse_offset <= word[31:16];
-        parse_size   <= word[27:8];
-        parse_length <= '0;
-        parse_zero   <= 1'b0;
+        parse_last       <= word[2];
+        parse_frags      <= word[5:3];
+        parse_left       <= word[5:3];
+        parse_bearer     <= word[13:8];
+        parse_offset     <= word[31:16];
+        parse_size       <= word[27:8];
+        parse_reserved   <= (word[7:2] != 6'd0) | (word[63:28] != 36'd0);
+        parse_length     <= '0;
+        parse_zero       <= 1'b0;
+        parse_far        <= 1'b0;
       end else if (parse_state == PARSE_FRAG) begin
-        parse_left   <= parse_left - 3'd1;
-        parse_length <= length_sum;
-        parse_zero   <= parse_zero | (word_length == 16'd0);
+        parse_left       <= parse_left - 3'd1;
+        parse_length     <= length_sum;
+        parse_zero       <= parse_zero | frag_zero;
+        parse_far        <= parse_far | frag_far;
       end
     end
   end
