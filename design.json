@@ -71,7 +71,7 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=errors",
-      "+test=count_wrap",
+      "+test=ar_rate+count_wrap",
       "+test=padding",
       "+test=context",
       "+test=stop",

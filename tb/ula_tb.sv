@@ -47,6 +47,8 @@ class ula_tb_bench;
 
   localparam logic [31:0] ID_VALUE = 32'h554C4101;
 
+  localparam longint unsigned ADDRESS_TOP = 64'h100_0000_0000;
+
   localparam int unsigned CAUSE_RING_READ = 1;
   localparam int unsigned CAUSE_DATA_READ = 2;
   localparam int unsigned CAUSE_WRITE     = 3;
@@ -66,6 +68,7 @@ class ula_tb_bench;
   real                core_period = 0.9375;
   int unsigned        errors = 0;
   longint unsigned    watchdog_cycles = 400000;
+  longint unsigned    watchdog_start = 0;
   bit                 irq_done_only = 0;
   int unsigned        acked_at_clear = 0;
   int unsigned        irq_rises = 0;
@@ -256,6 +259,7 @@ class ula_tb_bench;
       end
       2: address = address | 15;
       3: address = (address + 15) & ~longint'(15);
+      4: address = ((address + 255) & ~longint'(255)) + $urandom_range(256 - length);
       default: ;
     endcase
     fragment_next = address + length;
@@ -808,17 +812,46 @@ class ula_tb_bench;
     return -1;
   endfunction
 
-  function bit fragments_read(int index);
+  // bytes of a fragment past the top count as read at address 0 and up
+  function bit fragments_read(int index, int unsigned since = 0);
     for (int k = 1; k <= int'(plan[index].words[0][5:3]); k++) begin
       longint unsigned address = plan[index].words[k][39:0];
       longint unsigned length = plan[index].words[k][55:40];
-      foreach (rd.request_log[r])
+      longint unsigned wrapped = address + length > ADDRESS_TOP ? address + length - ADDRESS_TOP : 0;
+      for (int unsigned r = since; r < rd.request_log.size(); r++)
         if (rd.request_log[r].id != 16 &&
-            rd.request_log[r].address < address + length &&
-            address < rd.request_log[r].address + 16 * rd.request_log[r].beats)
+            (rd.request_log[r].address < address + length &&
+             address < rd.request_log[r].address + 16 * rd.request_log[r].beats ||
+             rd.request_log[r].address < wrapped))
           return 1;
     end
     return 0;
+  endfunction
+
+  // moves fragment k of a subPDU so that its bytes end at the given address
+  function void move_fragment(int index, int k, longint unsigned finish);
+    longint unsigned length = plan[index].words[k][55:40];
+    longint unsigned address = finish - length;
+    int unsigned     start = 0;
+    for (int j = 1; j < k; j++)
+      start += plan[index].words[j][55:40];
+    for (int unsigned n = 0; n < length; n++)
+      if (address + n < ADDRESS_TOP)
+        rd.write_byte(address + n, packets[index][start + n]);
+    plan[index].words[k][39:0] = address[39:0];
+  endfunction
+
+  function int longest_fragment(int index);
+    int longest = 1;
+    for (int k = 2; k <= int'(plan[index].words[0][5:3]); k++)
+      if (plan[index].words[k][55:40] > plan[index].words[longest][55:40])
+        longest = k;
+    return longest;
+  endfunction
+
+  function void move_block(int index, longint unsigned address);
+    plan[index].address = address;
+    plan[index].words[1] = 64'(address[39:0]);
   endfunction
 
   task wait_writes(input int unsigned beats);
@@ -1557,10 +1590,12 @@ class ula_tb_bench;
   endtask
 
   // one error scenario from a fresh core reset
-  task error_scenario(input int unsigned kind, input logic [1:0] resp);
+  task error_scenario(input int unsigned kind, input logic [1:0] resp, input int unsigned detail = 0);
     int first;
     int finish;
     int block;
+    int opening;
+    int unsigned size;
     int bad = -1;
     int after = -1;
     int unsigned cause;
@@ -1580,9 +1615,14 @@ class ula_tb_bench;
     set_irq_enable(3);
     enable();
 
-    // a good block first
+    // a good block first, at the top of the address space for the address cases
     first = plan.size();
-    void'(fill_block(700, 40, 250, 3, bearers, 4));
+    size = kind == 19 ? 64 * $urandom_range(14, 9) : 700;
+    opening = fill_block(size, 40, 250, 3, bearers, 4);
+    if (kind == 19)
+      move_block(opening, ADDRESS_TOP - size);
+    if (kind == 20)
+      move_fragment(opening + 1, int'(plan[opening + 1].words[0][5:3]), ADDRESS_TOP);
     post(first, plan.size(), 0);
     run_and_check(first, 100000);
 
@@ -1636,7 +1676,7 @@ class ula_tb_bench;
         replay = 1;
       end
       default: begin
-        if (kind != 14 && kind != 6 && kind != 7)
+        if (kind != 14 && kind != 6 && kind != 7 && kind != 18 && kind != 19)
           void'(fill_block(kind == 10 ? 70000 : 500, 40, 200, 2, bearers, 2));
         if (plan.size() > first)
           plan[plan.size() - 1].last = 0;
@@ -1707,6 +1747,22 @@ class ula_tb_bench;
             cause = CAUSE_COUNT;
             bad = add_subpdu(59, 100, 1, 0, 1, -1);
           end
+          18: begin
+            cause = CAUSE_KIND;
+            bad = add_block(new_block_address(500), 500);
+            plan[bad].words[detail / 64][detail % 64] = 1'b1;
+          end
+          19: begin
+            cause = CAUSE_KIND;
+            size = 64 * $urandom_range(20, 2);
+            bad = add_block(ADDRESS_TOP - size, size + 1);
+          end
+          20: begin
+            cause = CAUSE_LENGTH;
+            bad = add_subpdu(60, 100, 3, 0, 1, -1);
+            move_fragment(bad, longest_fragment(bad), ADDRESS_TOP + 1);
+            log_start = rd.request_log.size();
+          end
           default: ;
         endcase
         void'(fill_block(600, 40, 250, 2, bearers, 3));
@@ -1731,6 +1787,8 @@ class ula_tb_bench;
       set_memory_timing(8, 150, 85, 90, 85, 90, 30);
     end
     check_segment(first, finish, cause, bad, after);
+    if (kind == 20 && fragments_read(bad, log_start))
+      fail("a read was issued for a subPDU whose fragment runs past the top of the address space");
 
     // setting ENABLE while stopped does nothing
     enable();
@@ -1780,6 +1838,8 @@ class ula_tb_bench;
 
   task test_errors();
     context_t c;
+    int unsigned reserved[$] = '{2, $urandom_range(6, 3), 7, 28, $urandom_range(62, 29), 63,
+                                 64 + 40, 64 + $urandom_range(62, 41), 64 + 63};
     watchdog_cycles = 900000;
     fragment_gap_min = 32;
     setup_bearer(60, random_context(2'd1, 0, 1));
@@ -1803,21 +1863,108 @@ class ula_tb_bench;
     for (int kind = 4; kind <= 16; kind++)
       error_scenario(kind, 2'd0);
     error_scenario(17, 2'd2);
+
+    // reserved bits of a block descriptor: word 0 bits 7:2 and 63:28, word 1 bits 63:40
+    foreach (reserved[i])
+      error_scenario(18, 2'd0, reserved[i]);
+    error_scenario(19, 2'd0);
+    error_scenario(20, 2'd0);
     verify_contexts = 1;
     check_contexts();
   endtask
 
-  task run(input string test);
-    // power-on reset of both domains
-    repeat (20) @(posedge host.core_clk);
-    #0.3;
-    host.core_rst_n = 1;
-    repeat (2) @(posedge host.reg_clk);
-    #1.1;
-    host.reg_rst_n = 1;
-    repeat (4) @(posedge host.reg_clk);
-    check_reset_values(0);
+  // the ARs of a subPDU's fragments, each inside one 256-byte block, on consecutive cycles
+  function void check_ar_rate(int index, int unsigned since);
+    longint unsigned previous = 0;
+    for (int k = 1; k <= int'(plan[index].words[0][5:3]); k++) begin
+      longint unsigned address = plan[index].words[k][39:0];
+      longint unsigned length = plan[index].words[k][55:40];
+      int unsigned     hits[$];
+      for (int unsigned r = since; r < rd.request_log.size(); r++)
+        if (rd.request_log[r].id != 16 && rd.request_log[r].address < address + length &&
+            address < rd.request_log[r].address + 16 * rd.request_log[r].beats)
+          hits.push_back(r);
+      if (hits.size() != 1) begin
+        fail($sformatf("ar rate: fragment %0d at 0x%010h of the subPDU at slot %0d read by %0d bursts, expected one",
+                       k, address, plan[index].slot, hits.size()));
+        return;
+      end
+      if (k > 1)
+        assert (rd.request_log[hits[0]].cycle == previous + 1)
+        else fail($sformatf("ar rate: AR of fragment %0d of the subPDU at slot %0d came %0d cycles after the previous one",
+                            k, plan[index].slot, longint'(rd.request_log[hits[0]].cycle) - longint'(previous)));
+      previous = rd.request_log[hits[0]].cycle;
+    end
+  endfunction
 
+  function int unsigned gather_requests(int unsigned since);
+    int unsigned count = 0;
+    for (int unsigned r = since; r < rd.request_log.size(); r++)
+      count += rd.request_log[r].id != 16;
+    return count;
+  endfunction
+
+  task test_ar_rate();
+    int          first;
+    int          entries[$];
+    int unsigned lengths[$];
+    int unsigned bearers[$] = '{16, 17};
+    int unsigned subpdus = 5;
+    int unsigned used = 0;
+    int unsigned size;
+    int unsigned since;
+    int unsigned expected_id = 0;
+    longint unsigned waited;
+    bit stopped;
+    watchdog_cycles = 100000;
+    setup_bearer(16, random_context(2'd1, 0, 1));
+    setup_bearer(17, random_context(2'd2, 1, 1));
+    program_ring(40'h80_0001_0000, 64);
+    set_irq_enable(1);
+    set_memory_timing(8, 60, 100, 90, 90, 90, 30);
+
+    // seven fragments a subPDU, each in its own 256-byte block
+    for (int unsigned s = 0; s < subpdus; s++) begin
+      lengths.push_back($urandom_range(112, 7));
+      used += subpdu_size(shadow[bearers[s % 2]], lengths[s]);
+    end
+    size = used + $urandom_range(20);
+    first = plan.size();
+    void'(add_block(new_block_address(size), size));
+    for (int unsigned s = 0; s < subpdus; s++)
+      entries.push_back(add_subpdu(bearers[s % 2], lengths[s], 7, random_offset(lengths[s]), s + 1 == subpdus, 4));
+
+    // each subPDU is posted alone once the one before has been read, so its IDs are free and no ring fetch waits
+    since = rd.request_log.size();
+    post(first, entries[0] + 1, 0);
+    enable();
+    foreach (entries[s]) begin
+      if (s > 0)
+        post(entries[s], entries[s] + 1, 0);
+      waited = 0;
+      while ((gather_requests(since) < 7 * (s + 1) || rd.outstanding() > 0) && waited < 20000) begin
+        @(posedge host.core_clk);
+        waited++;
+      end
+      if (waited >= 20000)
+        fail($sformatf("ar rate: the reads of subPDU %0d never completed", s));
+      check_ar_rate(entries[s], since);
+      wait_core(300);
+    end
+
+    // ids in turn from 0
+    for (int unsigned r = since; r < rd.request_log.size(); r++)
+      if (rd.request_log[r].id != 16) begin
+        if (rd.request_log[r].id != expected_id)
+          fail($sformatf("ar rate: gather AR with ID %0d, expected %0d", rd.request_log[r].id, expected_id));
+        expected_id = (expected_id + 1) % 16;
+      end
+
+    settle(done_total + 1, 50000, stopped);
+    check_segment(first, plan.size(), 0, -1, -1);
+  endtask
+
+  task run_sequence(input string test);
     case (test)
       "workload":   test_workload();
       "small":      test_small();
@@ -1829,8 +1976,43 @@ class ula_tb_bench;
       "padding":    test_padding();
       "context":    test_context();
       "stop":       test_stop();
+      "ar_rate":    test_ar_rate();
       default:      fail($sformatf("unknown test %s", test));
     endcase
+  endtask
+
+  // several sequences joined by + run in turn, each after the first from a core reset
+  task run(input string tests);
+    string names[$];
+    int    start = 0;
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == "+") begin
+        names.push_back(tests.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    // power-on reset of both domains
+    repeat (20) @(posedge host.core_clk);
+    #0.3;
+    host.core_rst_n = 1;
+    repeat (2) @(posedge host.reg_clk);
+    #1.1;
+    host.reg_rst_n = 1;
+    repeat (4) @(posedge host.reg_clk);
+    check_reset_values(0);
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        core_reset_pulse(10);
+        forget_traffic();
+        rd.clear_errors();
+        wr.clear_errors();
+        irq_rises = 0;
+        check_reset_values(0);
+      end
+      watchdog_start = host.cycle;
+      run_sequence(names[i]);
+    end
   endtask
 
 endclass
@@ -1965,7 +2147,7 @@ module ula_tb;
   endfunction
 
   always @(posedge core_clk)
-    if (host.cycle == bench.watchdog_cycles) begin
+    if (host.cycle - bench.watchdog_start == bench.watchdog_cycles) begin
       fail($sformatf("watchdog: run still going after %0d core_clk cycles", host.cycle));
       $display("BENCH FAIL watchdog");
       $finish;

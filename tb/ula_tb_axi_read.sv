@@ -23,6 +23,8 @@ class ula_tb_read_state;
     longint unsigned cycle;
   } request_t;
 
+  localparam longint unsigned ADDRESS_TOP = 64'h100_0000_0000;
+
   // settings
   int unsigned latency_min = 8;
   int unsigned latency_max = 200;
@@ -116,6 +118,8 @@ class ula_tb_read_state;
       fail($sformatf("axi read: arlen %0d above 15", len));
     if (int'(address[7:0]) + 16 * beats > 256)
       fail($sformatf("axi read: burst at 0x%010h of %0d beats crosses 256 bytes", address, beats));
+    if (longint'(address) + 16 * beats > ADDRESS_TOP)
+      fail($sformatf("axi read: burst at 0x%010h of %0d beats wraps past the top of the address space", address, beats));
     if (id > 16)
       fail($sformatf("axi read: arid %0d out of range", id));
     if (id < 16 && id_outstanding(id) != 0)

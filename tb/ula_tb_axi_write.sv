@@ -39,6 +39,8 @@ class ula_tb_write_state;
     bit              live;
   } region_t;
 
+  localparam longint unsigned ADDRESS_TOP = 64'h100_0000_0000;
+
   // settings
   int unsigned aw_ready_pct = 80;
   int unsigned w_ready_pct = 85;
@@ -179,6 +181,8 @@ class ula_tb_write_state;
       fail($sformatf("axi write: awlen %0d above 15", len));
     if (int'(address[7:0]) + 16 * beats > 256)
       fail($sformatf("axi write: burst at 0x%010h of %0d beats crosses 256 bytes", address, beats));
+    if (longint'(address) + 16 * beats > ADDRESS_TOP)
+      fail($sformatf("axi write: burst at 0x%010h of %0d beats wraps past the top of the address space", address, beats));
     if (index < 0) begin
       fail($sformatf("axi write: burst at 0x%010h is outside every transport block", address));
       return;
