@@ -6,3 +6,9 @@
 # the memories' 50 ps hold at their inputs. 30 ps is one tree level above the leaves; 60 ps fell
 # between two levels and was reached only within 30 ps
 clock_offset {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -30
+
+# contexts and output staging: their inputs took most of the hold buffers at memories (382 at the
+# context memory, 131 at output staging, none at input staging once it was clocked early), while
+# the writes into them had over 110 ps of setup to spare, so they are clocked 30 ps early as well
+clock_offset {u_walker.u_context.u_clock_gate.u_icg} -30
+clock_offset {u_writer.g_bank[*].u_stage.u_clock_gate.u_icg} -30

@@ -118,6 +118,7 @@ foreach class $classes {
   set area($class) 0.0
 }
 set cell_area 0.0
+set macro_count {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} continue
@@ -130,8 +131,16 @@ foreach inst [$block getInsts] {
     if {[string match *dbBTerm* $endpoint]} continue
     lappend pins $endpoint
   }
-  if {[llength [lsearch -all -inline -exact [lmap pin $pins { [[$pin getInst] getMaster] isBlock }] 1]]} {
+  set macros {}
+  foreach pin $pins {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      lappend macros [regsub {\[[0-9]+\]} [[$pin getInst] getName] {[*]}]
+    }
+  }
+  if {[llength $macros]} {
     set class "macro inputs"
+    set group [lindex [lsort -unique $macros] 0]
+    dict incr macro_count $group
   } elseif {[llength $pins] && ![llength [lsearch -all -inline -not -exact [lmap pin $pins { [$pin getMTerm] getName }] SI]]} {
     set class "scan SI"
   } else {
@@ -158,5 +167,8 @@ foreach class $classes {
   set total_area [expr {$total_area + $area($class)}]
 }
 puts $out [format "%-14s %7d %10.1f %7.2f%%" total $total_count $total_area [expr {100.0 * $total_area / $cell_area}]]
+dict for {group cells} $macro_count {
+  puts $out [format "  macro inputs of %-40s %5d cells" $group $cells]
+}
 close $out
 puts [read [open $reports/hold_classes_$stage.txt]]
