@@ -223,7 +223,8 @@ The register port is a four-phase request/acknowledge handshake on reg_clk.
    cycle after it samples ``reg_ack`` low.
 
 A write takes effect in the core domain before ``reg_ack`` rises. An access
-takes about 14 reg_clk cycles from ``reg_req`` to ``reg_ack``. The host must
+takes about 5 reg_clk cycles from ``reg_req`` to ``reg_ack`` at the nominal
+clocks (19 core_clk cycles as measured by ``test=core_reset``). The host must
 not change the request fields while ``reg_req`` is high.
 
 Registers

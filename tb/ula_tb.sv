@@ -729,15 +729,19 @@ class ula_tb_bench;
     irq_done_only = 0;
   endfunction
 
-  time reset_release_time = 0;
+  time     reset_release_time = 0;
+  realtime reset_fall_time = 0;
+  realtime reset_rise_time = 0;
 
   task core_reset_pulse(input int unsigned cycles);
     #(core_period * $urandom_range(99) / 100.0);
     host.core_rst_n = 0;
+    reset_fall_time = $realtime;
     repeat (cycles) @(posedge host.core_clk);
     #(core_period * $urandom_range(99) / 100.0);
     host.core_rst_n = 1;
     reset_release_time = $time;
+    reset_rise_time = $realtime;
   endtask
 
   task reg_reset_pulse(input int unsigned cycles);
@@ -1396,6 +1400,84 @@ class ula_tb_bench;
     forget_traffic();
   endtask
 
+  // reg_rdata against the read value at every reg_clk edge while reg_ack is high
+  bit          read_watch = 0;
+  logic [31:0] read_watch_value = 0;
+  logic [31:0] read_watch_seen = 0;
+  int unsigned read_watch_misses = 0;
+  int unsigned ack_rises = 0;
+  realtime     ack_rise_time = 0;
+
+  task watch_read_data();
+    logic    ack_before = 0;
+    realtime edge_time;
+    while (read_watch) begin
+      @(posedge host.reg_clk);
+      edge_time = $realtime;
+      @(negedge host.reg_clk);
+      if (host.ack === 1'b1 && ack_before !== 1'b1) begin
+        if (ack_rises == 0)
+          ack_rise_time = edge_time;
+        ack_rises++;
+      end
+      if (host.ack === 1'b1 && host.rdata !== read_watch_value) begin
+        if (read_watch_misses == 0)
+          read_watch_seen = host.rdata;
+        read_watch_misses++;
+      end
+      ack_before = host.ack;
+    end
+  endtask
+
+  // where the reset fell: before reg_ack and repeated after it, before reg_ack with the acknowledge under way,
+  // with reg_ack and reg_req high, after reg_req fell
+  int unsigned ack_phase_hits[4];
+
+  // read of ID with a core reset delay core_clk cycles after reg_req, which is held hold cycles past reg_ack
+  task core_reset_around_ack(input int unsigned delay, input int unsigned hold);
+    bit          ok;
+    logic [31:0] value;
+    realtime     lower_time;
+    real         distance;
+    string       where;
+    ack_rises = 0;
+    read_watch_misses = 0;
+    read_watch_value = ID_VALUE;
+    port.raise(0, REG_ID, 32'h5A5A_A5A5 ^ 32'(port.accesses));
+    reset_busy = 1;
+    fork
+      begin
+        repeat (delay) @(posedge host.core_clk);
+        core_reset_pulse(12);
+        reset_busy = 0;
+      end
+    join_none
+    port.wait_ack(value, ok);
+    repeat (hold) @(posedge host.reg_clk);
+    port.lower();
+    lower_time = $realtime;
+    if (ok)
+      port.wait_ack_low(ok);
+    port.accesses++;
+    while (reset_busy)
+      @(posedge host.reg_clk);
+    repeat (2) @(posedge host.reg_clk);
+    forget_traffic();
+
+    if (reset_fall_time < ack_rise_time)
+      ack_phase_hits[ack_rise_time > reset_rise_time ? 0 : 1]++;
+    else
+      ack_phase_hits[reset_fall_time < lower_time ? 2 : 3]++;
+    distance = (reset_fall_time - ack_rise_time) / core_period;
+    where = $sformatf("%0.1f core_clk cycles %s reg_ack rose, reg_req held %0d cycles",
+                      distance < 0 ? -distance : distance, distance < 0 ? "before" : "after", hold);
+    if (ok && value !== ID_VALUE)
+      fail($sformatf("read of ID with core reset %s: returns 0x%08h", where, value));
+    if (read_watch_misses > 0)
+      fail($sformatf("read of ID with core reset %s: reg_rdata 0x%08h at %0d reg_clk edges while reg_ack is high",
+                     where, read_watch_seen, read_watch_misses));
+  endtask
+
   task test_core_reset();
     int unsigned strict = 0;
     int first;
@@ -1476,6 +1558,40 @@ class ula_tb_bench;
     $display("core_reset: %0d of 6 writes were still waiting for reg_ack when the reset ended", strict);
     if (strict < 2)
       fail("core reset phases: too few writes were caught before their acknowledge");
+
+    // core reset swept across reg_ack of a read
+    begin
+      int unsigned latency = 1000;
+      for (int n = 0; n < 4; n++) begin
+        longint unsigned start;
+        port.raise(0, REG_ID, 0);
+        start = host.cycle;
+        port.wait_ack(value, ok);
+        if (host.cycle - start < latency)
+          latency = host.cycle - start;
+        port.lower();
+        port.wait_ack_low(ok);
+        port.accesses++;
+        if (value !== ID_VALUE)
+          fail($sformatf("read of ID before the reset sweep returns 0x%08h", value));
+      end
+      ack_phase_hits = '{0, 0, 0, 0};
+      read_watch = 1;
+      fork
+        watch_read_data();
+      join_none
+      for (int delay = latency - 12; delay <= latency + 44; delay++) begin
+        core_reset_around_ack(delay, 8);
+        if (delay <= latency + 12)
+          core_reset_around_ack(delay, 0);
+      end
+      read_watch = 0;
+      $display("core_reset: reads with the reset before reg_ack %0d (acknowledged during the reset %0d), %s %0d, %s %0d",
+               ack_phase_hits[0] + ack_phase_hits[1], ack_phase_hits[1], "with reg_ack and reg_req high",
+               ack_phase_hits[2], "after reg_req fell", ack_phase_hits[3]);
+      if (ack_phase_hits[1] < 8 || ack_phase_hits[2] < 20)
+        fail("core reset around reg_ack: too few reads with the reset just before reg_ack or inside it");
+    end
 
     // a request first made during the reset waits for its end
     #1.7;
