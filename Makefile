@@ -38,7 +38,7 @@ export EQUIV_CLOCKS := core_clk reg_clk
 export EQUIV_CONSTANTS := scan_en=0
 export EQUIV_REMOVED_PORTS := scan_out
 
-.PHONY: model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes \
+.PHONY: model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes proof-walker \
   clean FORCE
 .SECONDARY:
 
@@ -201,6 +201,10 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || touch $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW)/eco.odb CHECK_SPEF=$(FLOW)/eco.spef
 	@if [ -e $(FLOW)/signoff.failed ]; then echo "signoff: sign-off failed"; exit 1; fi
+
+# the surviving walker mutant proved equivalent to the RTL by k-induction
+proof-walker:
+	python3 tests/proofs/walker_mutant.py rtl/ula_walker.sv --work build/proofs/walker
 
 # hold buffers of the routed database by the class of endpoint they delay
 hold-classes:

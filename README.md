@@ -89,7 +89,18 @@ report, a review or a failing test. At the freeze the measured areas were
 8,438 um2 of macros. With scan flops and taps, 56% utilization at 1.4:1 gives
 a core of 162.486 x 227.61 um (36,983 um2) and a die of 164.646 x 229.77 um
 (die_area_um2 37,831). The die's width and height are held by goals in
-`signoff/ula.toml`.
+`signoff/ula.toml`, and the floorplan keeps that core for later netlists
+(`flow/settings.tcl`, `frozen_core`).
+
+Changes after the freeze, each with its reason:
+
+- The walker checks the reserved bits of a block descriptor and stops the
+  ring when a block buffer or a fragment would run past the top of the
+  40-bit address space (causes `KIND` and `LENGTH`). A design review of the
+  landed work found both outcomes unspecified, and a fragment across the top
+  could have produced a read burst that wraps to address 0. It added 26
+  flops; synthesis gives 76,631 cells and 10,871 um2 against 76,136 and
+  10,820 um2 at the freeze.
 
 ## Own checks
 
@@ -125,19 +136,19 @@ Rows in `signoff/pending` (the project's own keys):
   requirements' estimate; it is listed rather than changed.
 - `utilization`: 58.2% after routing against the 56% that sized the outline.
 
-Mutants that survive the testbench (28 of 30 and 19 of 20 control mutants
+Mutants that survive the testbench (28 of 30 and 20 of 20 control mutants
 caught, run `signoff run signoff/ula.toml --only bench,mutants` after the
 last testbench change), each with its reason:
 
 - Output staging bank 1's enable stuck at 1 (`ula_writer.sv:195`) changes
   only `axi_wr_wdata` while `axi_wr_wvalid` is low, which the interface
   leaves undefined.
-- A walker parse-state bit stuck at 0 (`ula_walker.sv:424`) differs only in a
-  state the walker never enters; it is equivalent, but its proof did not
-  finish.
-- The gather reader taking a fragment one cycle late (`ula_gather_reader.sv:96`)
-  costs one cycle a fragment and breaks no stated rule (51,128 against
-  51,127 cycles on the workload).
+- A walker parse-state bit stuck at 0 where the parser tests for its dead
+  state (`ula_walker.sv:443`) differs only in a state code the walker never
+  enters. `make proof-walker` proves it equivalent to the RTL: a miter of the
+  two walkers in SymbiYosys, with the memory wrappers cut out and their read
+  data shared, proved by k-induction of depth 8 (about a minute). The
+  equivalence checker gave no answer on it (see `tools/README.rst`).
 
 Known weaknesses, found by unit benches, review or reasoning, that no target
 covers:
@@ -149,8 +160,6 @@ covers:
   round trip (2 cycles at 40), which limits very small packets.
 - The ring holding register is 32 words (2,048 flops) instead of two beats,
   because eight ring fetches in flight can return beats back to back.
-- The walker does not check the reserved bits of a block descriptor, and a
-  fragment that wraps past address 2^40 is not handled.
 - The power grid has M7 straps under the M9 straps, besides the M5/M6 straps
   and the M8/M9 mesh, because the grid generator would not join M6 to M8.
 - CI proves the placed netlist against the RTL; the routed netlist is proved
