@@ -78,3 +78,87 @@ max = 164.7
 figure = "die_height_um"
 min = 229.7
 max = 229.8
+
+# review findings with their fixes undone
+[[fault]]
+name = "r1_close_without_padding"
+patch = "tests/cases/faults/r1_close_without_padding.patch"
+fails = "bench:run/test=padding"
+
+[[fault]]
+name = "r2_done_on_last_beat"
+patch = "tests/cases/faults/r2_done_on_last_beat.patch"
+fails = "bench:run/test=padding"
+
+[[fault]]
+name = "r3_first_lane_zero"
+patch = "tests/cases/faults/r3_first_lane_zero.patch"
+fails = "bench:run/test=fragments"
+
+[[fault]]
+name = "r6_burst_status_kept"
+patch = "tests/cases/faults/r6_burst_status_kept.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "r7_read_hold_reset"
+patch = "tests/cases/faults/r7_read_hold_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "r8_ring_rresp_dropped"
+patch = "tests/cases/faults/r8_ring_rresp_dropped.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+name = "s1_core_waits_for_idle"
+patch = "tests/cases/faults/s1_core_waits_for_idle.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "s2_error_slot_dispatched"
+patch = "tests/cases/faults/s2_error_slot_dispatched.patch"
+fails = "bench:run/test=errors,seed=2"
+
+[[fault]]
+name = "s2_error_block_latest"
+patch = "tests/cases/faults/s2_error_block_latest.patch"
+fails = "bench:run/test=errors,seed=2"
+
+[[fault]]
+name = "s3_commit_not_refused"
+patch = "tests/cases/faults/s3_commit_not_refused.patch"
+fails = "bench:run/test=context"
+
+[[fault]]
+name = "s4_fetch_past_posted"
+patch = "tests/cases/faults/s4_fetch_past_posted.patch"
+fails = "bench:run/test=stop"
+
+[[fault]]
+name = "c3_block_reserved_bits"
+patch = "tests/cases/faults/c3_block_reserved_bits.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+name = "c3_fragment_past_top"
+patch = "tests/cases/faults/c3_fragment_past_top.patch"
+fails = "bench:run/test=errors"
+
+[[fault]]
+name = "c4_fragment_taken_late"
+patch = "tests/cases/faults/c4_fragment_taken_late.patch"
+fails = "bench:run/test=ar_rate+count_wrap"
+
+# corrupted reference vectors
+[[fault]]
+name = "model_aes_vector"
+patch = "tests/cases/faults/model_aes_vector.patch"
+command = "make model-check"
+says = "FAIL aes vector 2"
+
+[[fault]]
+name = "model_eea2_vector"
+patch = "tests/cases/faults/model_eea2_vector.patch"
+command = "make model-check"
+says = "FAIL eea2 set 3 length 310"
