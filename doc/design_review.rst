@@ -5,7 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 fixed in the plan or in the specification before the RTL was written. The
 last column names the testbench run (``test=NAME``, see ``tb/README.rst``) or
-the implementation run that covers the finding. A run that has not been made
+the implementation run that covers the finding, and for a serious finding
+that a run covers, the planted fault (``[[fault]]`` in ``signoff/ula.toml``,
+patch in ``tests/cases/faults/``) that undoes the fix and that the run must
+catch in sign-off's ``faults`` check. A run that has not been made
 yet is marked as open; its state is kept in ``signoff/pending``.
 
 Findings on the plan
@@ -24,17 +27,17 @@ Findings on the plan
      - A 160 KiB block of 108 subPDUs of 1,507 bytes ends 4 bytes into a beat. Only full beats were written, so the last beat, its padding subheader and the completion never came.
      - serious
      - At block end the aligner writes the padding subheader into the residual when space remains, zero-fills and writes the beat, and hands over the beat count. The writer sends the remaining zero beats and sets ``WSTRB`` on the last one. Every block starts with an empty residual.
-     - ``test=padding`` (tails of 0, 1, 2 and 16 bytes and a payload that is a multiple of 16), ``test=workload``
+     - ``test=padding`` (tails of 0, 1, 2 and 16 bytes and a payload that is a multiple of 16), ``test=workload``; planted fault ``r1_close_without_padding``
    * - R2
      - Completion was counted when the walker finished dispatch, thousands of cycles before the last bytes were written, so software could reuse fragment buffers still being read.
      - serious
      - The writer counts a block complete on the B response of its last burst. ``irq`` is synchronized from a level.
-     - the write memory model's check that no completion precedes a B response of the block, in every run; ``test=padding`` (a single completion raises ``irq``)
+     - the write memory model's check that no completion precedes a B response of the block, in every run; ``test=padding`` (a single completion raises ``irq``); planted fault ``r2_done_on_last_beat``
    * - R3
      - Fragments at 0x1003, 0x2FF8 and 0x4000 start at lanes 3, 8 and 0. From lengths alone the aligner took lanes 0 to 2 as payload.
      - serious
      - The gather reader pushes a placement record for each burst.
-     - ``test=fragments``
+     - ``test=fragments``; planted fault ``r3_first_lane_zero``
    * - R4
      - With four-entry command FIFOs, 40-byte packets and a 200-cycle read round trip, five descriptors in flight gave 1.15 bytes a cycle.
      - moderate
@@ -43,23 +46,23 @@ Findings on the plan
    * - R5
      - An 8-beat ring fetch into a one-port 64-bit buffer without reserved space could hold R while the aligner waited for fragment beats behind it.
      - moderate
-     - Ring fetches of at most four beats, split at the ring end and at 256-byte boundaries, with buffer space reserved before AR and a two-beat holding register.
+     - Ring fetches of at most four beats, split at the ring end and at 256-byte boundaries, with buffer space reserved before AR. The plan's two-beat holding register was built as 32 words (2,048 flops), one word reserved for each ring beat in flight, so that eight four-beat fetches can be outstanding over a 256-cycle round trip. Two beats allowed one fetch in flight and 67 cycles a one-slot descriptor, against 9 with 32 words (``runs/sizing.rst``).
      - ``test=stop`` (full prefetch buffer under random latency, ring wrap inside a fetch)
    * - R6
      - A core reset with 6 of 16 W beats sent and reads outstanding left both sides half done, and old R beats were taken as new ones after the release.
      - serious
      - The AXI partners are reset by the same ``core_rst_n``, so no transaction survives on either side. Clearing ``ENABLE`` drains every outstanding transaction first.
-     - ``test=core_reset``, ``test=stop``
+     - ``test=core_reset``, ``test=stop``; planted fault ``r6_burst_status_kept``
    * - R7
      - A core reset just after the core raised its acknowledge cleared the read-data hold register before the reg side saw the acknowledge, so the read returned 0.
      - serious
      - Hold registers take no reset. Each side resets only its own handshake flop.
-     - ``test=core_reset``, ``test=reg_reset`` (each reset at each handshake phase, and an access in the first cycle after it)
+     - ``test=core_reset``, ``test=reg_reset`` (each reset at each handshake phase, and an access in the first cycle after it); planted fault ``r7_read_hold_reset``
    * - R8
      - A ring fetch returning DECERR was parsed as a 0xFFFF-byte fragment at address 0, and a write SLVERR was counted as a completion.
      - serious
      - Responses carry RRESP and BRESP. The walker checks every descriptor. An error stops the ring with its cause and slot in status registers and raises ``irq``. The open block completes as failed.
-     - ``test=errors``
+     - ``test=errors``; planted fault ``r8_ring_rresp_dropped``
    * - R9
      - A bearer at ``COUNT`` 0xFFFFFFFF wrote back 0, and the next packet repeated the first packet's counter blocks under the same key.
      - serious
@@ -107,19 +110,66 @@ Cases found on a second reading
      - A register request pending across a core reset hung the port: the core side waited for the request to read idle, while the reg side held it until an acknowledge came.
      - serious
      - Only the reg side waits for idle after its reset. The core side answers a request still high after its reset, so an access may repeat. The core side's bridge reset is stretched to 16 core_clk cycles so that a stale request level has left its synchronizer.
-     - ``test=core_reset`` (a core reset at each handshake phase and a request first made during the reset)
+     - ``test=core_reset`` (a core reset at each handshake phase and a request first made during the reset); planted fault ``s1_core_waits_for_idle``
    * - S2
      - A late write or read error stopped the ring "at that descriptor" when the walker had long passed the failed block, so a restart resent or skipped packets and RLC sequence numbers.
      - serious
      - Dispatch stops at the next descriptor boundary, every dispatched block completes, and ``ERROR_BLOCK`` and ``ERROR_SLOT`` give the failed block and the first undispatched descriptor. The interface specification gives the replay procedure.
-     - ``test=errors``
+     - ``test=errors``; planted faults ``s2_error_slot_dispatched``, ``s2_error_block_latest``, caught by the run with seed 2 only, whose draws stop the ring in the cycle that a descriptor commits
    * - S3
      - A 32-bit register write into a 256-bit context row while the ring ran could cipher a packet with half the old key, or roll ``COUNT`` back.
      - serious
      - Eight staging words are committed in one row write between two of the walker's read-modify-writes. A commit to an enabled bearer is refused unless the ring is idle, and the refusal is reported.
-     - ``test=context``
+     - ``test=context``; planted fault ``s3_commit_not_refused``
    * - S4
      - A prefetch limited only by four beats fetched slots that still held the previous lap's descriptors, which were later parsed in place of the new ones.
      - serious
      - ``RING_POSTED`` bounds every ring fetch, and every descriptor starts and ends on a 16-byte slot.
-     - ``test=stop`` (``RING_POSTED`` ending inside a descriptor and stale slots beyond it)
+     - ``test=stop`` (``RING_POSTED`` ending inside a descriptor and stale slots beyond it); planted fault ``s4_fetch_past_posted``
+
+Findings on the implementation
+------------------------------
+
+A review of the routed block and its records, after the first sign-off,
+found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Shift mode clocks both trees from one edge, and the reg_clk registers were clocked about 140 ps before the core_clk registers (81 against 223 ps at SS). Each path between the trees was closed by hold buffers of its own, 11 on one path from the bridge's address hold register into the ring base register.
+     - moderate
+     - A buffer chain at the reg_clk root brings that tree to the core_clk tree's mean insertion. The contexts and output staging are also clocked 30 ps early, which removed the hold buffers at their inputs.
+     - hold buffers at FF by endpoint class before and after (``make hold-classes``, ``runs/signoff-3.rst``)
+   * - C2
+     - The timing excerpt of the first passing sign-off showed a reg_clk to core_clk max-delay path as the worst setup path of func mode, while the worst slack lay elsewhere.
+     - minor
+     - The excerpt gives the worst path of every clock in both modes at SS setup and FF hold, each named by its memory path class or loop.
+     - ``runs/signoff-3-paths.txt``
+   * - C3
+     - The outcome of a block descriptor with reserved bits set was unspecified, and a fragment running past 2\ :sup:`40` was split into bursts of which the last wrapped to address 0.
+     - serious
+     - Reserved bits and a block buffer past the top give cause ``KIND``, a fragment past the top gives ``LENGTH``, and neither is dispatched. The model and the walker follow.
+     - ``test=errors`` (reserved bits in each field, buffers ending exactly at 2\ :sup:`40` and one byte past it), and the no-wrap check of the memory models in every run; planted faults ``c3_block_reserved_bits``, ``c3_fragment_past_top``
+   * - C4
+     - A gather reader that took each fragment a cycle late passed every run, because no rate of AR issue was stated. A walker mutant (a parse-state bit stuck at 0) was called equivalent without a finished proof.
+     - minor
+     - The interface specification states that one-burst fragments of a subPDU are issued on consecutive cycles. The walker mutant is settled as the README states.
+     - ``test=ar_rate+count_wrap`` (a cycle-exact assertion on the AR spacing), the mutant list in the README; planted fault ``c4_fragment_taken_late``
+   * - C5
+     - This table gave R5's fix as a two-beat holding register, while the walker has 32 words (2,048 flops).
+     - minor
+     - R5's row and the specification now give the 32 words and the reason for them.
+     - ``runs/sizing.rst``
+   * - C6
+     - The pending list held the planned size and the utilization as misses, although the specification did not state the planned size, the measured size or how utilization is counted.
+     - minor
+     - The specification's sizes section gives the planned and measured sizes with their breakdown, and defines utilization where it sizes the outline.
+     - sign-off's size check; ``make check-area`` (``runs/signoff-3.rst``)
+

@@ -20,7 +20,13 @@ Data flow
 ---------
 
 The descriptor walker fetches descriptors in order from the ring into its
-descriptor buffer. It parses each descriptor once, reads the bearer's
+descriptor buffer. Each R beat of a ring fetch brings two 64-bit words, and
+the buffer takes one word a cycle, so the words wait in a 32-word holding
+register and pass from it straight to the parser. A word is written into the
+buffer only when a beat would overfill the holding register. A fetch is issued
+only when the holding register can take one word for each beat in flight,
+which lets eight four-beat fetches be outstanding over a 256-cycle round
+trip. It parses each descriptor once, reads the bearer's
 context, assigns the subPDU its ``COUNT`` and RLC sequence number, writes the
 incremented context back and builds the subheader bytes. It then posts three
 commands: fragment reads to the gather reader, counter blocks to the
@@ -116,6 +122,12 @@ The sizes follow from the keystream rate and the read round trip.
    * - Command and placement FIFOs
      - one entry a burst or subPDU over the round trip
      - 16 entries each
+   * - Ring fetches in flight
+     - eight fetches of four beats over the round trip
+     - eight (ID 16)
+   * - Ring holding register
+     - one 64-bit word reserved for each ring beat in flight
+     - 32 words
    * - Keystream FIFO
      - 128 blocks, 640 cycles of keystream at 3.2 bytes a cycle
      - 2 KB
@@ -127,6 +139,57 @@ Headers and unciphered bytes pass the aligner at up to 16 bytes a cycle, so
 the keystream is the only limit for a workload of ciphered packets. A
 1,500-byte packet takes 94 keystream blocks (47 cycles of both units) and
 adds 7 to 9 header bytes.
+
+Cell count
+~~~~~~~~~~
+
+The requirements estimated about 50,000 placed cells and the first plan
+about 60,000, of which two AES units were to take about 39,000 and other
+flops about 6,000. The block as built is larger, and its planned size
+is the measured one: about 77,000 cells at synthesis and 84,000 placed. The
+registers make the difference. The four 16-entry command FIFOs hold 6,664
+flops, and the walker's 32-word ring holding register 2,048. Two AES units
+came to fewer cells than estimated. ``AES_UNITS`` stays at 2, because one unit
+ciphers 1.6 bytes a cycle and misses the throughput target. Sign-off's size
+check holds the synthesized netlist to at most 1.5 times a planned 100,000
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - AES units (2)
+     - 14,851
+   * - Command FIFOs (fragment, keystream, aligner, placement)
+     - 23,478
+   * - Walker ring holding register, beyond two beats
+     - 6,936
+   * - Rest of the block
+     - 32,124
+   * - Total at synthesis, each unit kept whole
+     - 77,389
+   * - Flat synthesis
+     - 76,631
+   * - Placed and routed (clock tree, repair and hold buffers added)
+     - 84,228
+
+The parts come from a synthesis of the same RTL in which every unit keeps
+its boundary (run S3 in ``runs/sizing.rst``). The holding register is counted
+as the walker's growth from a 4-word to the 32-word register. The flat and
+routed figures are those of run F3.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is counted where the outline is sized: the cells of the frozen
+netlist with their scan flops, the tap cells and the macros, over the core
+area. At 56% and 1.4:1 that gave the core of 162.486 x 227.61 um at RTL
+freeze, and the outline has been held since. The netlist after the
+post-freeze walker change fills 56.1% of it. The figures after placement and
+routing are reported beside this one. They are denser, because the clock
+tree, repair and hold buffers come after sizing, and they fall short of no
+target.
 
 Pipeline and hazards
 --------------------
@@ -288,6 +351,13 @@ that scheduled offsets and repair stay inside the 350 ps insertion limit at
 every sink. The clock gates of the staging banks, the keystream FIFO and AES
 registers, and the context memory form the last stage and drive their
 registers and macro clock pins directly, so they add no level to the tree.
+
+The reg_clk tree is built from the north port with the same cells and is
+then brought to the core_clk tree's mean insertion by a chain of buffers at
+its root, stopped at the count that lands nearest that mean at SS. Shift mode
+clocks both trees from one edge, so a short reg_clk tree would turn every
+path between the two trees into a hold miss, each closed by buffers of its
+own. With the trees matched, these paths need almost none (``runs/signoff-3.rst``).
 
 Offsets are scheduled where the timing asks for them, in
 ``flow/clock_schedule.tcl``. The input staging macros are clocked 30 ps

@@ -60,3 +60,37 @@ cannot meet the throughput goal of 3,072 bytes per 1,000 cycles.
 ``AES_UNITS`` stays at 2. Placed cells stand at about 81,000, which the
 outline absorbs at 56%; the requirements' 50,000 is listed as missed in
 ``signoff/pending``.
+
+Cells by unit (S3)
+------------------
+
+To give the specification its cell count by unit, the RTL of commit bc16831
+(with the walker's address-space checks) was synthesized with every unit
+kept whole (``make synth FLOW=... KEEP_MODULES="ula_walker ula_gather_reader
+ula_axi_read_port ula_keystream ula_aes_unit ula_aligner ula_writer ula_fifo
+ula_reg_bank ula_reg_bridge"``), and a second time with the walker's
+``HOLD_WORDS`` set to 4 (the plan's two beats) in a copy of the RTL. Cells
+were counted by instance name prefix:
+
+.. code-block:: text
+
+   23478 u_frag_fifo, u_ks_fifo, u_align_fifo, u_place_fifo (6,664 flops)
+   17693 u_walker (2,048 flops in hold_word); 10,757 with HOLD_WORDS = 4
+   14851 u_keystream.g_unit[0..1] (the AES units)
+    8195 u_aligner
+    3790 u_keystream, less the AES units
+    3486 u_writer
+    2542 u_gather_reader
+    1907 u_reg_bank
+    1041 u_axi_read_port
+     380 u_reg_bridge
+      26 top and reset synchronizers
+   77389 total, 10,894.8 um2 (70,693 cells with HOLD_WORDS = 4)
+
+The flat netlist of the same RTL has 76,631 cells, 1% fewer, because
+synthesis then optimizes across the unit boundaries. The 32-word holding
+register costs 6,936 cells over the plan's two beats.
+
+The specification's cell count now states the measured size as the plan, so
+the earlier pending rows for the placed size and the planned size were
+removed.
