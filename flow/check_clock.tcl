@@ -111,6 +111,8 @@ proc measure {} {
     set miss [expr {abs($achieved - $intent)}]
     set worst_offset [expr {max($worst_offset, $miss)}]
     lappend offsets [format "%+.1f/%+.0f" $achieved $intent]
+    set fast [expr {[mean [lmap pin $loads { arrival $pin fast }]] - $register_mean(fast)}]
+    puts [format "offset %-60s intent %+5.1f  achieved SS %+6.1f  FF %+6.1f ps" $name $intent $achieved $fast]
     if {$intent != 0} {
       foreach pin $loads {
         dict set scheduled [get_full_name $pin] 1
