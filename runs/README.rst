@@ -90,3 +90,53 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      - 0
      - 12,903
      - ``signoff-2.rst``
+   * - R3
+     - b9f001f
+     - F2's design rebuilt, routed and ECO (flow); hold buffers by class
+     - +28.5
+     - 0
+     - +10.5
+     - 0
+     - 0 (router)
+     - 12,903
+     - ``signoff-3.rst``
+   * - R4
+     - bc16831
+     - routed and ECO (flow): reg_clk tree matched, walker checks
+     - +46.1
+     - 0
+     - +11.1
+     - 0
+     - 0 (router)
+     - 12,854
+     - ``signoff-3.rst``
+   * - N1
+     - bc16831
+     - R4 with no clock offset (flow)
+     - +36.7
+     - 0
+     - +10.4
+     - 0
+     - 0 (router)
+     - 12,872
+     - ``signoff-3.rst``
+   * - R5
+     - 6e1e40f
+     - routed and ECO (flow): contexts and output staging 30 ps early
+     - +28.2
+     - 0
+     - +10.8
+     - 0
+     - 0 (router)
+     - 12,805
+     - ``signoff-3.rst``
+   * - F3
+     - 9ed5194
+     - whole sign-off with ``--record`` on R5's database: SIGNOFF PASS
+     - +34.8
+     - 0
+     - +10.0 (both modes)
+     - 0
+     - 0
+     - 12,805
+     - ``signoff-3.rst``
