@@ -19,7 +19,9 @@ set keystream_fifo {u_keystream.u_fifo.u_macro_*}
 set contexts {u_walker.u_context.u_macro}
 set descriptors {u_walker.u_descriptors.u_macro}
 set aes_state {u_keystream.g_unit[*].u_aes.state[*]*}
+set key_loop {u_keystream.g_unit[*].u_aes.round_key[*]*}
 set pack_loop {u_aligner.u_pack.fill[*]* u_aligner.u_pack.residual[*]*}
+set slot_loop {u_walker.parse_slot_next[*]*}
 
 # class name, then -from and -to patterns (cells); an empty pattern leaves that side open
 set classes [list \
@@ -34,7 +36,9 @@ set classes [list \
   [list "descriptor read" $descriptors {}] \
   [list "descriptor write" {} $descriptors] \
   [list "AES round loop" $aes_state $aes_state] \
-  [list "aligner fill-level loop" $pack_loop $pack_loop]]
+  [list "AES key schedule loop" $key_loop $key_loop] \
+  [list "aligner fill-level loop" $pack_loop $pack_loop] \
+  [list "walker ring slot counter" $slot_loop $slot_loop]]
 
 proc worst {kind scene from to} {
   set args [list -path_delay $kind -scene $scene -group_path_count 1 -sort_by_slack]
