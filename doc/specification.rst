@@ -359,15 +359,117 @@ clocks both trees from one edge, so a short reg_clk tree would turn every
 path between the two trees into a hold miss, each closed by buffers of its
 own. With the trees matched, these paths need almost none (``runs/signoff-3.rst``).
 
-Offsets are scheduled where the timing asks for them, in
-``flow/clock_schedule.tcl``. The input staging macros are clocked 30 ps
-early, so that their read data has more of the cycle and their inputs more
-hold margin. The registers around the packing loop and the AES loop may move
-as groups, since skew inside a loop buys nothing; placement showed no path
-there that needed it, so they carry no offset. Every offset is listed with its reason, its
-intent and its value at SS, and must come within 15 ps of intent. Unscheduled
-skew stays within 80 ps. Hold buffers are kept under 9% of standard-cell area
-at FF, and SLVT cells under 25% of all cells.
+Offsets are scheduled in ``flow/clock_schedule.tcl`` and reached by hanging
+each memory's clock gate on the tree net whose arrival lands its loads
+nearest the intent. An offset is added only where a path or the hold-buffer
+area gains from it. Skew inside a loop buys nothing, and the AES and packing
+loops meet timing without it, so they carry none. Every offset must come
+within 15 ps of its intent at SS. Unscheduled skew stays within 80 ps. Hold
+buffers are kept under 9% of standard-cell area at FF, and SLVT cells under
+25% of all cells.
+
+The schedule below gives each offset against the mean arrival at the
+core_clk registers. Achieved values and slacks are those of the release run.
+The run without the offset is N1 for input staging and R4 for the others
+(``runs/signoff-3.rst``). Slack without and with is in ps, setup at SS and
+hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (clock gate)
+     - Reason: path class, slack without and with
+     - Intent
+     - Achieved SS, FF
+     - Hold cost
+   * - input staging banks 0 and 1 (``u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg``)
+     - R capture into the banks: 111 hold buffers at their inputs without, none with. The read into the bank mux and XOR: setup +396 without, +448 with
+     - -30 ps
+     - -34.0 and -32.3, -17.4 and -15.1
+     - read hold +193 to +183 ps, no buffer; 111 buffers saved
+   * - context memory (``u_walker.u_context.u_clock_gate.u_icg``)
+     - context write-back: 382 hold buffers at its inputs without, none with; setup +124 without, +152 with. Context read setup +342 without, +392 with
+     - -30 ps
+     - -32.2, -15.0
+     - read hold +187 to +168 ps, no buffer; 382 buffers saved
+   * - output staging banks 0 and 1 (``u_writer.g_bank[*].u_stage.u_clock_gate.u_icg``)
+     - aligner into output staging: 131 hold buffers at their inputs without, none with; setup +162 without, +161 with. Read to the write port setup +387 without, +414 with
+     - -30 ps
+     - -28.8 and -36.9, -12.0 and -17.6
+     - read hold +212 to +201 ps, no buffer; 131 buffers saved
+   * - reg_clk tree (six buffers at its root)
+     - paths between the trees in shift mode: 401 hold buffers without (R3), 24 with
+     - equal to the core_clk mean
+     - -4.4, -6.3
+     - none; 377 buffers saved
+
+The offsets halve at FF because the tree's delay does. The memory path
+classes and loops stand as follows in the release run, each at its worst
+path (``make path-classes`` with sign-off's parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class or loop
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Offset
+   * - input staging read into the bank mux and XOR
+     - +448.4
+     - +183.1
+     - input staging -30, which the read gains
+   * - R capture into input staging
+     - +280.0
+     - +23.7
+     - input staging -30, for hold at the memory inputs
+   * - aligner into output staging
+     - +161.3
+     - +24.3
+     - output staging -30, for hold at the memory inputs
+   * - output staging read to the write port
+     - +414.2
+     - +200.8
+     - output staging -30, which the read gains
+   * - keystream FIFO read
+     - +480.3
+     - +157.6
+     - none: no path or hold buffer gains
+   * - keystream FIFO write
+     - +361.2
+     - +27.4
+     - none: 1 hold buffer at its inputs
+   * - context read
+     - +391.8
+     - +168.4
+     - context -30, which the read gains
+   * - context write-back
+     - +152.2
+     - +24.0
+     - context -30, for hold at the memory inputs
+   * - descriptor read
+     - +445.2
+     - +202.2
+     - none: no path or hold buffer gains
+   * - descriptor write
+     - +122.6
+     - +27.5
+     - none: no hold buffer at its inputs
+   * - AES round loop
+     - +56.1
+     - +13.5
+     - none: a loop
+   * - AES key schedule loop
+     - +67.4
+     - +10.0
+     - none: a loop
+   * - aligner fill-level loop
+     - +148.6
+     - +11.7
+     - none: a loop
+   * - walker ring slot counter
+     - +34.0
+     - +27.6
+     - none: a loop, and the block's worst setup path
 
 Power grid
 ----------
