@@ -111,8 +111,8 @@ $(STAMPS)/gds.md5: $(FINAL_DEF) FORCE
 $(STAMPS)/picture.md5: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) flow/picture.tcl flow/settings.tcl)
 
-$(STAMPS)/views_%.md5: $(FLOW)/eco.odb $(VIEW_SDC) FORCE
-	$(call stamp,$(FLOW)/eco.odb $(VIEW_SDC) flow/views.tcl flow/settings.tcl)
+$(STAMPS)/views_%.md5: $(FLOW)/eco.odb $(VIEW_SDC) $(HANDOFF)/$(TOP)_%.spef FORCE
+	$(call stamp,$(FLOW)/eco.odb $(VIEW_SDC) $(HANDOFF)/$(TOP)_$*.spef flow/views.tcl flow/settings.tcl)
 
 $(STAMPS)/abstract.md5: $(FLOW)/eco.odb FORCE
 	$(call stamp,$(FLOW)/eco.odb flow/abstract.tcl flow/settings.tcl)
@@ -158,8 +158,9 @@ $(FLOW)/layout.png: $(STAMPS)/picture.md5
 	PICTURE_INPUT=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 	  > $(LOGS)/picture.log 2>&1
 
-# hand-off views of the final layout; each corner's timing view and parasitics come from a session
-# of their own, with the func constraints less their driving cells
+# hand-off views of the final layout; the parasitics come from OpenROAD's extraction of the routed
+# DEF, as sign-off's do, and each corner's timing view from a session of its own, with the func
+# constraints less their driving cells
 HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
@@ -171,12 +172,20 @@ $(VIEW_SDC): $(FUNC_SDC)
 	@if grep -q '^[^#]*set_driving_cell' $@.new; then echo "views: set_driving_cell left in $@.new"; exit 1; fi
 	@mv $@.new $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/views_%.md5
+HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+
+$(STAMPS)/handoff_spef.md5: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/handoff_spef.tcl flow/settings.tcl)
+
+$(HANDOFF_SPEFS) &: $(STAMPS)/handoff_spef.md5
+	@mkdir -p $(HANDOFF) $(LOGS)
+	VIEW_CORNERS="$(VIEW_CORNERS)" HANDOFF_DIR=$(HANDOFF) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  flow/handoff_spef.tcl > $(LOGS)/handoff_spef.log 2>&1
+
+$(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/views_%.md5 $(HANDOFF)/$(TOP)_%.spef
 	@mkdir -p $(@D) $(LOGS)
 	VIEW_CORNER=$* VIEW_STAGE=eco VIEW_SDC=$(VIEW_SDC) HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/views.tcl \
 	  > $(LOGS)/views_$*.log 2>&1
-
-$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF)/$(TOP)_%.lib ;
 
 $(HANDOFF)/$(TOP).lef: $(STAMPS)/abstract.md5
 	@mkdir -p $(@D) $(LOGS)
@@ -188,9 +197,57 @@ $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# each mode's constraints with the reference pins of this layout written in, so that they read
+# without sign-off's port procedures
+$(STAMPS)/handoff_sdc_%.md5: $(FLOW)/eco.odb $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) FORCE
+	$(call stamp,$(FLOW)/eco.odb $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) constraints/$(TOP)_$*.sdc \
+	  flow/handoff_sdc.tcl flow/reports.tcl flow/settings.tcl)
+
+$(HANDOFF)/$(TOP)_%.sdc: $(STAMPS)/handoff_sdc_%.md5
+	@mkdir -p $(@D) $(LOGS)
+	HANDOFF_INPUT=constraints/$(TOP)_$*.sdc HANDOFF_OUTPUT=$@ HANDOFF_DIR=$(HANDOFF) VIEW_STAGE=eco $(PNR_RUN) flow/handoff_sdc.tcl \
+	  > $(LOGS)/handoff_sdc_$*.log 2>&1 || { tail -1 $(LOGS)/handoff_sdc_$*.log; exit 1; }
+
+# the hand-off views read back as the chip would read them: flat timing in each mode and corner
+# against sign-off's report, the timing model against flat timing at the ports, and the abstract
+# against the routed DEF. Like the own checks, they have no prerequisites, so that no stage reruns.
+HANDOFF_CHECK ?= build/handoff_check
+SIGNOFF_TIMING ?= build/signoff/$(TOP)/timing
+STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_TIMING_CHECKS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),handoff-timing-$(mode)-$(corner)))
+HANDOFF_MODEL_CHECKS := $(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner))
+HANDOFF_CHECKS := $(HANDOFF_TIMING_CHECKS) $(HANDOFF_MODEL_CHECKS) handoff-abstract
+HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(HANDOFF_CHECK) SIGNOFF_TIMING=$(SIGNOFF_TIMING)
+
+.PHONY: handoff-check $(HANDOFF_CHECKS)
+
+$(HANDOFF_TIMING_CHECKS): handoff-timing-%:
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(HANDOFF_CHECK_ENV) CHECK_PART=timing CHECK_MODE=$(firstword $(subst -, ,$*)) CHECK_CORNER=$(lastword $(subst -, ,$*)) \
+	  $(STA_RUN) flow/handoff_check.tcl > $(HANDOFF_CHECK)/timing_$*.log 2>&1; $(call verdict,$(HANDOFF_CHECK)/timing_$*.log)
+
+# flat timing at the ports and the model each take a session of their own
+$(HANDOFF_MODEL_CHECKS): handoff-model-%:
+	@mkdir -p $(HANDOFF_CHECK)
+	@rm -f $(HANDOFF_CHECK)/ports_$*.tsv
+	@$(HANDOFF_CHECK_ENV) CHECK_PART=ports CHECK_CORNER=$* $(STA_RUN) flow/handoff_check.tcl \
+	  > $(HANDOFF_CHECK)/ports_$*.log 2>&1; $(call verdict,$(HANDOFF_CHECK)/ports_$*.log)
+	@$(HANDOFF_CHECK_ENV) CHECK_PART=model CHECK_CORNER=$* $(STA_RUN) flow/handoff_check.tcl \
+	  > $(HANDOFF_CHECK)/model_$*.log 2>&1; $(call verdict,$(HANDOFF_CHECK)/model_$*.log)
+
+handoff-abstract:
+	@mkdir -p $(HANDOFF_CHECK)
+	@klayout -zz -r flow/handoff_abstract.py -rd abstract=$(HANDOFF)/$(TOP).lef -rd design=$(FINAL_DEF) -rd lefs="$(KIT_LEFS)" \
+	  > $(HANDOFF_CHECK)/abstract.log 2>&1; $(call verdict,$(HANDOFF_CHECK)/abstract.log)
+
+# every check runs, and the target fails if any of them failed
+handoff-check: handoff
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; \
+	echo "hand-off checks: all passed"
 
 # every result from the RTL to the final GDS, then sign-off and the own checks on the same layout;
 # the configuration must name this flow's files, or sign-off would judge another layout

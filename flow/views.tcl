@@ -14,8 +14,6 @@ read_db $flow_out/$stage.odb
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/${top}_$corner.spef
 read_spef $handoff/${top}_$corner.spef
 report_worst_slack -max
 report_worst_slack -min
