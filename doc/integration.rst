@@ -4,12 +4,68 @@ Integration notes
 These notes are for the team that places ``ula`` in the modem. Port
 behaviour and the register map are in :doc:`interface`.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed database into
+``build/handoff/``. ``make handoff-check`` then reads them as the chip would
+and compares them with sign-off (record ``runs/handoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+     - Use
+   * - layout
+     - ``ula.gds``
+     - the routed DEF merged with the cells' layouts by KLayout (``flow/def_to_gds.py``); the memories are abstracts without layout
+     - the chip's GDS merge, with the kit's memory layouts
+   * - abstract
+     - ``ula.lef``
+     - the routed database (``flow/abstract.tcl``): signal pins on M4 (west, east) and M5 (north, south), obstructions over M1 to M7, supply pins on the M8 and M9 mesh
+     - placement and routing of the chip; route over the block on M8 and M9 only
+   * - netlist
+     - ``ula.v``
+     - the routed database, with the tree, repair and scan cells
+     - flat timing, netlist simulation with the kit's cell models and the memory models in ``tb/macros``
+   * - parasitics
+     - ``ula_SS.spef``, ``ula_TT.spef``, ``ula_FF.spef``
+     - OpenROAD's extraction of the routed DEF with the platform's rules and via resistances (``flow/handoff_spef.tcl``), as sign-off extracts; one set of rules serves every corner
+     - flat timing with the netlist
+   * - timing models
+     - ``ula_SS.lib``, ``ula_TT.lib``, ``ula_FF.lib``
+     - one session a corner on the netlist and parasitics, with the func constraints less their driving cells (``flow/views.tcl``)
+     - timing of the chip with the block as one cell, clocks propagated
+   * - constraints
+     - ``ula_func.sdc``, ``ula_shift.sdc``
+     - the committed constraints with each port budget's reference pin resolved on the routed layout at SS, TT and FF (``flow/handoff_sdc.tcl``)
+     - flat timing of the block alone, or as the block's budgets at the top
+
+Read the constraints after the netlist and the parasitics of one corner, and
+propagate every clock: the budgets count from the clock arrival at a named
+register, which sits within 0.2 ps of the mean arrival at every corner. In
+fresh OpenSTA sessions the views reproduce sign-off's worst setup and hold
+slack within 0.7 ps in both modes at SS, TT and FF.
+
+The timing models leave out the clock-to-clock exceptions (``-to``) that
+bound the crossings inside the block, which no port arc depends on. They also
+leave out the ``-ignore_clock_latency`` bounds on ``core_rst_n`` and
+``reg_rst_n``: the model's arcs hold the clock insertion, so budget the reset
+inputs from flat timing. Shift mode is not modelled; time it flat. The models
+are at most 0.2 ps optimistic and up to 16 ps pessimistic at the ports
+against flat timing. Every figure through the memories rests on their
+typical-only timing views and is an estimate.
+
 Clocks and resets
 -----------------
 
 - ``core_clk`` comes from the modem clock controller at 1066.67 MHz and is
   balanced with the NoC neighbour. Its insertion delay inside the block is at
-  most 350 ps at SS.
+  most 350 ps at SS. The table below gives it at the registers (nominal, from
+  the flow's extraction of the release database, ``flow/reports.tcl``), and
+  the latest derated arrival from ``make check-clock``.
 - ``reg_clk`` runs at 250 MHz and is asynchronous to ``core_clk``. No
   relation between the two clocks may be assumed.
 - The AXI read and write partners (the NoC port and the uplink L1 buffer)
@@ -18,6 +74,30 @@ Clocks and resets
 - Each clock must run for at least four cycles while its reset is low.
 - In shift mode the scan clock is driven on ``core_clk`` and ``reg_clk`` at up
   to 100 MHz with ``scan_en`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at the registers
+     - SS mean
+     - SS range
+     - FF mean
+     - FF range
+   * - ``core_clk`` (16,658 registers)
+     - 222.5 ps
+     - 212.1 to 237.4 ps (258.4 ps late, derated)
+     - 133.1 ps
+     - 126.5 to 141.7 ps
+   * - ``reg_clk`` (85 registers)
+     - 219.3 ps
+     - 218.6 to 219.9 ps
+     - 127.6 ps
+     - 126.9 to 128.2 ps
+
+The input staging, context and output staging memories are clocked about
+30 ps ahead of the mean at SS and 15 ps at FF (the clock offset schedule in
+:doc:`specification`). The memory clock pins are no register sinks and are
+left out of the table.
 
 AXI tie-offs
 ------------
@@ -50,13 +130,58 @@ Timing at the edge
      - half of the scan clock period
 
 Budgets count from the mean clock arrival at the block's port registers. The
-AXI port registers are held within 30 ps of that mean at SS and FF.
+AXI port registers are held within 30 ps of that mean at SS and FF; in the
+release database the 834 AXI port registers lie within 9.8 ps of it at SS and
+5.8 ps at FF. Every AXI and register-port output comes straight from a flop
+and every input enters a flop through a shallow cone, so the registers at the
+ports are the channel register slices: ``u_axi_read_port`` (AR and R),
+``u_writer`` (AW, W and B), and ``u_reg_bridge`` on reg_clk (register port and
+``irq``).
+
+Scan
+----
+
+Eight chains, each on a scan input and the scan output of the same index,
+shifted by the scan clock on ``core_clk`` and ``reg_clk`` at up to 100 MHz
+with ``scan_en`` high. The chains of ``SDFHx1`` flops invert at each stage
+(the cell has only QN), so a chain's output is the input inverted when its
+length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock pin
+     - Length (flops)
+   * - 0 to 4
+     - ``core_clk``
+     - 2,380
+   * - 5 and 6
+     - ``core_clk``
+     - 2,379
+   * - 7
+     - ``reg_clk``
+     - 85
+
+The memories are not scanned, and their enables are held off while
+``scan_en`` is high.
 
 Power
 -----
 
-The block's supply pins are the M8 and M9 mesh. Its own static drop is held
-to 2% per rail, which the level above must add to its own share.
+The block's supply pins (``VDD``, ``VSS``) are its M8 and M9 mesh: straps
+1.6 um wide at a 10.8 um pitch on both layers, 15 pin shapes a net on M9.
+Below them lie M7 straps under the M9 straps, M5 and M6 straps (0.12 and
+0.288 um at 5.4 um) and the M1 rails; the memories join the grid on their M4
+pins through the M5 straps that cross them. The static drop is 0.59% (4.1 mV)
+in the release run, with the supplies ideal at the M9 pin shapes. The level
+above must add its own drop to this share of the 2% per rail.
+
+The drop and the power (76.1 mW at the workload, 38.4 mW of it the memories)
+take the memories' power as the specification states it: 5 mW for each
+256x128, 3 mW for the 64x256 and the 256x64, and 2 mW for each 128x64.
+These figures, and all timing through the memories, are estimates, because
+the memories have a typical-only timing and power view.
 
 Software
 --------

@@ -164,7 +164,8 @@ covers:
   random cycles. CI's own constraint check reads the func SDC only; the early
   sign-off reads both modes. CI's grid check at global placement does not see
   a missing M1 or M2 rail (sign-off's grid check does).
-- The hand-off Liberty leaves out exceptions with -through or -to, and the
-  hand-off SDCs source the sign-off command's port procedures.
+- The hand-off Liberty leaves out exceptions with -through or -to, which
+  bound only crossings inside the block and the reset inputs
+  (`doc/integration.rst`).
 - Timing through the SRAM macros, power and IR drop rest on typical-only macro
   views and the macro power that the specification states.
