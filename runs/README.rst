@@ -140,3 +140,13 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      - 0
      - 12,805
      - ``signoff-3.rst``
+   * - F4
+     - 40062a7
+     - ``make signoff`` from a fresh clone with no build folder: SIGNOFF PASS, ``record`` passed
+     - +34.8
+     - 0
+     - +10.0 (both modes)
+     - 0
+     - 0
+     - 12,805
+     - ``signoff-3.rst``
