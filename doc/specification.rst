@@ -187,9 +187,10 @@ netlist with their scan flops, the tap cells and the macros, over the core
 area. At 56% and 1.4:1 that gave the core of 162.486 x 227.61 um at RTL
 freeze, and the outline has been held since. The netlist after the
 post-freeze walker change fills 56.1% of it. The figures after placement and
-routing are reported beside this one. They are denser, because the clock
-tree, repair and hold buffers come after sizing, and they fall short of no
-target.
+routing are reported beside this one: 57.2% after detailed placement (the
+placement check in continuous integration) and 58.0% after routing (run F3).
+They are denser, because repair, the clock tree and the hold buffers come
+after sizing, and they fall short of no target.
 
 Pipeline and hazards
 --------------------
