@@ -150,3 +150,23 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      - 0
      - 12,805
      - ``signoff-3.rst``
+   * - F5
+     - 8b5436e
+     - ``signoff run --release`` on F4's clone: SIGNOFF PASS, 30 passed
+     - +34.8
+     - 0
+     - +10.0 (both modes)
+     - 0
+     - 0
+     - 12,805
+     - ``release-1.0.rst``
+   * - H1
+     - 8b5436e
+     - ``make handoff``, ``make handoff-check``: all passed
+     - +34.8 (views)
+     - 0
+     - +10.0 (views)
+     -
+     -
+     -
+     - ``handoff.rst``

@@ -1,0 +1,277 @@
+Hand-off views, first reading
+=============================
+
+``make handoff`` writes the views of the routed database ``build/flow/eco.odb``
+for chip integration: the GDS, a LEF abstract, Liberty timing models with their
+SPEF at SS, TT and FF, the netlist, and one SDC for each mode. This record
+covers the first time these views were read as the chip would read them, and
+compares them with the sign-off run of the same database, which ended
+``SIGNOFF PASS``.
+
+Constraints
+-----------
+
+The committed SDCs source sign-off's port procedures and take their port budgets from
+``at_mean_arrival``, which gives ``-clock CLK -reference_pin PIN`` for the
+register clock pin nearest the mean clock arrival. An integrator does not have
+them, so ``flow/handoff_sdc.tcl`` resolves the calls in a router session on
+the routed database, with the SS, TT and FF corners on the hand-off SPEF, and
+writes the constraint text with the ``source`` line of those procedures removed and each
+call replaced by its result. The script then compares the reference pins with
+those in the timer's own constraints (``write_sdc``), and it fails if
+``at_mean_arrival`` or ``/opt/signoff`` is left in its output. The rest of the
+text is kept as written, ``set_driving_cell`` included.
+
+.. list-table:: Reference pins of the hand-off SDCs (release run H1)
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - From the mean at SS, TT, FF
+   * - ``core_clk``
+     - ``u_ks_fifo.body[11][152]$_DFFE_PP_/CLK``
+     - +0.11, +0.05, -0.11 ps
+   * - ``reg_clk``
+     - ``u_reg_bridge.reg_rdata[3]$_DFFE_PP_/CLK``
+     - -0.01, 0.00, +0.01 ps
+   * - ``scan_clk``
+     - ``u_ks_fifo.body[2][104]$_DFFE_PP_/CLK``
+     - +0.11, +0.04, -0.11 ps
+
+Sign-off reads the committed SDC in one session for each corner, so it picks a
+pin for each corner. The hand-off SDC holds one pin for all three corners.
+
+Note that the SDCs leave the clocks ideal, as the committed ones do. Sign-off
+propagates every clock itself, and an integrator must do the same.
+
+Parasitics
+----------
+
+The hand-off SPEF is extracted from the routed DEF by OpenROAD
+(``flow/handoff_spef.tcl``) with the platform's extraction rules and the
+platform's via resistances, which the technology LEF lacks, as sign-off
+extracts. One extraction serves the three corners, since the kit has one set
+of rules. The first reading used the router's own extraction
+(``flow/views.tcl``), and its flat timing missed sign-off's by up to 5.8 ps of
+setup at func SS (29.0 against 34.8 ps) and 5.0 ps at shift SS, with the
+reference pins resolved at the slow and fast corners only. On the worst func
+path at SS (``u_walker.parse_slot_next[0]`` to ``parse_slot_next[6]``) that
+extraction gave a data arrival 4.6 ps later and a capture clock 1.2 ps
+earlier. With sign-off's SPEF in its place the gap fell under 1.1 ps, and
+resolving the pins at all three corners took the rest. The timing models are
+now written from the OpenROAD SPEF.
+
+What was read
+-------------
+
+The views were built with the Makefile's rules into a scratch folder while the
+sign-off run was using ``build``. Every database of the flow was given to make
+as an old file (``-o``), so that ``make -n`` showed only hand-off commands::
+
+    make handoff-check HANDOFF=/var/cache/ula-h5/handoff HANDOFF_CHECK=/var/cache/ula-h5/check \
+      THREADS=4 STAMPS=/var/cache/ula-h5/stamps LOGS=/var/cache/ula-h5/logs \
+      VIEW_SDC=/var/cache/ula-h5/views.sdc \
+      $(for f in build/flow/*.odb build/flow/synth.v build/flow/eco.gds; do echo -o $f; done)
+
+``make handoff-check`` runs ``flow/handoff_check.tcl`` in OpenSTA (``sta``), a
+fresh session for each mode and corner with nothing of the flow's data: the
+kit's Liberty files of the corner as the flow's settings name them, with the
+memories' Liberty, then ``ula.v``, ``ula_CORNER.spef`` and ``ula_MODE.sdc``
+from the hand-off folder. Every clock is propagated and recovery, removal and
+clock gating checks are on, as in sign-off. Sign-off's figures are the least
+slack in ``build/signoff/ula/timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``.
+The two must agree within 1 ps.
+
+Flat timing against sign-off
+----------------------------
+
+.. list-table:: Hand-off views against sign-off (release run H1 against F5), slack in ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+     - Result
+   * - func
+     - SS
+     - 34.8
+     - 34.8
+     - 29.0
+     - 29.0
+     - PASS
+   * - func
+     - TT
+     - 161.6
+     - 162.2
+     - 18.4
+     - 18.4
+     - PASS (setup -0.6)
+   * - func
+     - FF
+     - 222.4
+     - 222.5
+     - 10.0
+     - 10.0
+     - PASS
+   * - shift
+     - SS
+     - 4487.4
+     - 4487.4
+     - 29.0
+     - 29.0
+     - PASS
+   * - shift
+     - TT
+     - 4649.3
+     - 4649.3
+     - 19.1
+     - 18.4
+     - PASS (hold +0.7)
+   * - shift
+     - FF
+     - 4716.6
+     - 4716.7
+     - 10.4
+     - 10.0
+     - PASS (hold +0.4)
+
+The shift hold gap comes from the Liberty: sign-off reads a copy of the kit's
+sequential libraries in which the clock gates' ``(ENA) + (!ENA * SE)``
+conditions are blank, and the check reads the kit's own. With that copy a
+session gave shift hold at TT of 18.372 ps, exactly sign-off's figure.
+
+Liberty model against flat timing
+---------------------------------
+
+The model of each corner was read in a session of its own, as the one cell
+of a top with the same ports, and compared port by port with flat timing of
+the netlist and SPEF. Both sessions took the func hand-off SDC less its
+driving cells (as the models were made) and less the reference pins, since the
+model has no register to refer to, so every budget counts from the clock port.
+The flat figures at the inputs are then negative for hold by about the clock
+insertion delay. They compare the two views, not the block. With the same
+constraints on both, model minus flat slack is the flat arc less the model's
+arc: a negative figure is a pessimistic model. Clocks are propagated at the
+top. With ideal clocks OpenSTA takes the model's clock tree path
+(``min_clock_tree_path`` and ``max_clock_tree_path``) off every check, which
+moved the model's figures by 170 to 230 ps at SS.
+
+.. list-table:: Model minus flat slack over all ports, in ps
+   :header-rows: 1
+
+   * - Corner
+     - Input setup (193 ports)
+     - Input hold (193)
+     - Clock to output, max (293)
+     - Clock to output, min (293)
+   * - SS
+     - -4.2 to +0.1
+     - -15.8 to +0.2
+     - -0.8 to +0.2
+     - -0.8 to 0.0
+   * - TT
+     - -7.6 to +0.1
+     - -10.8 to 0.0
+     - -0.7 to 0.0
+     - -0.3 to +0.1
+   * - FF
+     - -6.6 to +0.1
+     - -7.9 to 0.0
+     - -0.5 to 0.0
+     - -0.3 to +0.1
+
+The model is nowhere more than 0.2 ps optimistic. Its pessimism is largest for
+hold at ``axi_rd_rdata`` and ``axi_rd_rid`` (up to 15.8 ps at SS) and for setup
+at ``axi_rd_arready`` (4.2 to 7.6 ps). The router's timer, which wrote the
+model, takes a faster min arc through some AO cells than OpenSTA does: on
+``axi_rd_rdata[26]`` it gives ``_061818_`` (AO32x1) 28.3 ps where OpenSTA gives
+43.1 ps, and the whole path 15.5 ps faster.
+
+The model leaves out the following:
+
+- The four clock-to-clock exceptions with ``-to``, which the router leaves out
+  of every model it writes, as its log of each view warns:
+  ``set_max_delay -ignore_clock_latency 937.5`` and
+  ``set_false_path -hold`` from ``reg_clk`` to ``core_clk`` and from
+  ``core_clk`` to ``reg_clk``. They bound the register-to-register crossings
+  inside the block. The model relates every port to its own interface clock
+  only (the AXI ports and scan chains 0 to 6 to ``core_clk``, the register
+  port, ``irq`` and scan chain 7 to ``reg_clk``), so no port arc depends on
+  them.
+- The reset bounds ``set_max_delay -ignore_clock_latency`` from ``core_rst_n``
+  and ``reg_rst_n``. The model's arcs hold the clock insertion, which the top
+  can't ignore, so under the same bound the model gives 192.1 and 199.5 ps more
+  slack than flat timing at SS (143.9 and 147.6 at TT, 117.4 and 117.3 at FF).
+  The chip must budget these inputs from the flat figures.
+- Shift mode, since the models are made from the func constraints only.
+
+Abstract against the layout
+---------------------------
+
+``flow/handoff_abstract.py`` (in KLayout) compares ``ula.lef`` with
+``build/flow/eco.def``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Pins
+     - PASS: 493 signal pins with the same names, directions, layers and
+       shapes as the DEF; west M4 195, east M4 201, north M5 80, south M5 17
+   * - Obstructions
+     - PASS: rectangles on every layer from M1 to M7 (M1 23, M2 303, M3 4288,
+       M4 2416, M5 4249, M6 3302, M7 1435), and every shape of the layout on
+       those layers, the cells' own included, lies under an obstruction or a pin
+   * - Supply
+     - PASS: ``VDD`` (USE POWER) and ``VSS`` (USE GROUND) have shapes on M8 and
+       M9 only, 21 and 15 stripes each, the same as the DEF's mesh and its
+       supply pins
+
+Checks seen to fail
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Result
+   * - ``flow/handoff_sdc.tcl``
+     - the procedures sourced as ``source "/opt/signoff/sdc.tcl"``
+     - ``/opt/signoff is left in the constraints``, exit 1, no output
+   * - ``flow/handoff_sdc.tcl``
+     - ``[at_mean_arrival [lindex core_clk 0]]``
+     - the timer holds a pin that was not resolved, exit 1
+   * - hand-off timing
+     - the partial sign-off report of an older database
+     - FAIL, setup -23.2 ps at func SS
+   * - hand-off timing
+     - no sign-off report
+     - FAIL, the check could not run, exit 2
+   * - hand-off model
+     - the FF model named as the SS model
+     - FAIL, up to 337.8 ps optimistic
+   * - hand-off abstract
+     - one pin moved to M5, the M7 obstructions removed, one VDD stripe removed
+     - FAIL in all three checks
+
+Open items
+----------
+
+- The check reads the kit's Liberty, not sign-off's copy, so shift hold
+  differs by up to 0.7 ps (within the 1 ps asked).
+- The Liberty models leave out the exceptions listed above; the reset inputs
+  must be budgeted from flat figures.
+
+Release run
+-----------
+
+In the release run (``release-1.0.rst``) ``make handoff`` built every view in
+3 min 54 s and ``make handoff-check`` passed every item, with the figures in
+the tables above; the model figures of input setup and clock to output were
+taken in the first reading on the router's SPEF and were not compared again
+item by item.

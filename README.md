@@ -43,11 +43,22 @@ the project's own checks pass. Items that are not met stand in
 | throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | F3 (`test=workload`) |
 | small packets (40 to 80 bytes) | reported | 2,766 bytes per 1,000 cycles | F3 (`test=small`) |
 | size | about 50,000 placed cells (estimate); plan corrected to the measured size; synthesized at most 1.5 x 100,000 | 76,631 cells at synthesis, 84,228 placed, 12,805 um2 of cells | F3 (breakdown in the specification, `runs/sizing.rst`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable | F3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (F3); 30 passed with `--release` | F3, F5 |
 
 F3 is the whole sign-off run `make signoff SIGNOFF_ARGS="-j 4 --record"` on
 the routed database of commit 6e1e40f (record `runs/signoff-3.rst`, figures
-in `runs/signoff.csv`). Timing paths through the SRAM macros are estimates,
+in `runs/signoff.csv`). The release run (F4 and F5 below) rebuilt that
+database from a fresh clone and gave the same figures, which its `record`
+check compared.
+
+## Release 1.0
+
+Release 1.0 is commit 8b5436e (tag `v1.0`). Its release run started from a
+fresh clone with no build folder: `make signoff` (F4: SIGNOFF PASS, 29
+passed, own checks passed), then `signoff run signoff/ula.toml --release` (F5:
+SIGNOFF PASS, 30 passed, the planted faults and the record included), then
+`make handoff` and `make handoff-check` (H1: every view built and read back
+within 0.7 ps of sign-off). Record: `runs/release-1.0.rst`. Nothing is open. Timing paths through the SRAM macros are estimates,
 because the macros have a typical timing view only; power and IR drop are
 estimates for the same reason.
 
