@@ -111,6 +111,11 @@ patch = "tests/cases/faults/r8_ring_rresp_dropped.patch"
 fails = "bench:run/test=errors"
 
 [[fault]]
+name = "r9_count_not_stopped"
+patch = "tests/cases/faults/r9_count_not_stopped.patch"
+fails = "bench:run/test=ar_rate+count_wrap"
+
+[[fault]]
 name = "s1_core_waits_for_idle"
 patch = "tests/cases/faults/s1_core_waits_for_idle.patch"
 fails = "bench:run/test=core_reset"
