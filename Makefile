@@ -38,7 +38,7 @@ export EQUIV_CLOCKS := core_clk reg_clk
 export EQUIV_CONSTANTS := scan_en=0
 export EQUIV_REMOVED_PORTS := scan_out
 
-.PHONY: model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes proof-walker \
+.PHONY: model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes proof-walker check-placement plant-fault \
   clean FORCE
 .SECONDARY:
 
@@ -259,6 +259,11 @@ signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW)/eco.odb CHECK_SPEF=$(FLOW)/eco.spef
 	@if [ -e $(FLOW)/signoff.failed ]; then echo "signoff: sign-off failed"; exit 1; fi
 
+# a planted fault's edit of the routed database (the faults in signoff/ula.toml); it runs in the
+# project's copy that the fault check makes
+plant-fault:
+	$(PNR_RUN) $(FAULT)
+
 # the surviving walker mutant proved equivalent to the RTL by k-induction
 proof-walker:
 	python3 tests/proofs/walker_mutant.py rtl/ula_walker.sv --work build/proofs/walker
@@ -284,6 +289,10 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check: $(PLACED_DEF)
+	@$(MAKE) --no-print-directory check-placement
+
+# the same on the placed DEF as it stands, with no stage as a prerequisite
+check-placement:
 	CHECK_INPUT=$(PLACED_DEF) $(PNR_RUN) flow/check_placement.tcl
 
 # the placed, stitched netlist against the RTL, with scan_en held at 0 and the scan outputs left
@@ -334,7 +343,7 @@ SCAN_SHIFT_ARGS = $(shell awk '$$1 ~ /^[0-9]+$$/ { printf "+length%s=%s ", $$1, 
 OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins check-layers
 
 # the verdict line of a check's log; a run without one fails
-verdict = status=$$?; grep -E '^(PASS|FAIL) ' $(1) || echo "FAIL no verdict in $(1)"; \
+verdict = status=$$?; grep -E '^(PASS|FAIL) ' $(1) || echo "FAIL no verdict in $(1)"; grep '^miss ' $(1); \
   [ $$status -eq 0 ] && grep -q '^PASS ' $(1)
 
 .PHONY: own-checks routed-netlist $(OWN_CHECKS)

@@ -160,6 +160,20 @@ proc measure {} {
     $worst_insertion $worst_sink $::insertion_limit $skew [llength $times] $::skew_limit \
     [join $offsets " "] $worst_offset $::offset_tolerance [dict size $port_insts] $port_gap(slow) \
     $port_gap(fast) $::port_clock_window]
+
+  # each limit missed, on a line of its own
+  set misses [list \
+    [expr {[llength $strays] > 0}] "sinks without core_clk" \
+    [expr {$worst_insertion > $::insertion_limit}] [format "insertion %.1f ps over %.0f" $worst_insertion $::insertion_limit] \
+    [expr {$skew > $::skew_limit}] [format "unscheduled skew %.1f ps over %.0f" $skew $::skew_limit] \
+    [expr {$worst_offset > $::offset_tolerance}] [format "offset %.1f ps from intent, over %.0f" $worst_offset $::offset_tolerance] \
+    [expr {max($port_gap(slow), $port_gap(fast)) > $::port_clock_window}] \
+      [format "axi port registers %.1f ps (SS) and %.1f ps (FF) from the mean, over %.0f" $port_gap(slow) $port_gap(fast) $::port_clock_window]]
+  foreach {missed text} $misses {
+    if {$missed} {
+      puts "miss clock: $text"
+    }
+  }
   return $verdict
 }
 

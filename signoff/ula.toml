@@ -155,6 +155,27 @@ name = "c4_fragment_taken_late"
 patch = "tests/cases/faults/c4_fragment_taken_late.patch"
 fails = "bench:run/test=ar_rate+count_wrap"
 
+# review findings that the own checks cover, planted in the built layout
+[[fault]]
+name = "r10_root_delay"
+build = "make plant-fault FAULT=tests/cases/faults/r10_root_delay.tcl"
+command = "make check-clock"
+says = "miss clock: insertion"
+release = true
+
+[[fault]]
+name = "r13_fifo_side_by_side"
+build = "python3 tests/cases/faults/r13_fifo_side_by_side.py"
+command = "make check-placement"
+says = "FAIL keystream fifo R0, stacked"
+
+[[fault]]
+name = "r14_capture_late"
+build = "make plant-fault FAULT=tests/cases/faults/r14_capture_late.tcl"
+command = "make check-clock"
+says = "miss clock: axi port registers"
+release = true
+
 # corrupted reference vectors
 [[fault]]
 name = "model_aes_vector"
