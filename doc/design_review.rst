@@ -5,10 +5,13 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 fixed in the plan or in the specification before the RTL was written. The
 last column names the testbench run (``test=NAME``, see ``tb/README.rst``) or
-the implementation run that covers the finding, and for a serious finding
-that a run covers, the planted fault (``[[fault]]`` in ``signoff/ula.toml``,
-patch in ``tests/cases/faults/``) that undoes the fix and that the run must
-catch in sign-off's ``faults`` check. A run that has not been made
+the implementation run that covers the finding. For each serious finding
+that a testbench run covers, and for the findings that an own check covers
+where the failing case can be planted in the built layout, it also names the
+planted fault (``[[fault]]`` in ``signoff/ula.toml``, patch or script in
+``tests/cases/faults/``) that undoes the fix and that the run or check must
+catch in sign-off's ``faults`` check. R11 has no planted fault, because its
+case needs a new synthesis and placement. A run that has not been made
 yet is marked as open; its state is kept in ``signoff/pending``.
 
 Findings on the plan
@@ -67,12 +70,12 @@ Findings on the plan
      - A bearer at ``COUNT`` 0xFFFFFFFF wrote back 0, and the next packet repeated the first packet's counter blocks under the same key.
      - serious
      - ``COUNT`` 0xFFFFFFFF is never used. The walker stops at that descriptor with cause ``COUNT``.
-     - ``test=count_wrap`` (``COUNT`` 0xFFFFFFFE, three descriptors, two back to back through the forwarding path)
+     - ``test=count_wrap`` (``COUNT`` 0xFFFFFFFE, three descriptors, two back to back through the forwarding path); planted fault ``r9_count_not_stopped``
    * - R10
      - An RVT tree with gates above the leaves gave about 420 ps of insertion at SS, over the 350 ps limit.
      - serious
      - LVT or SLVT clock cells, clock wires on M5 and above, gates as the last stage, the tree balanced to 300 ps.
-     - ``make check-clock``: insertion delay at every sink at SS on the routed database against 350 ps (``runs/``)
+     - ``make check-clock``: insertion delay at every sink at SS on the routed database against 350 ps (``runs/``); planted fault ``r10_root_delay``
    * - R11
      - The AES round loop is about 1,050 to 1,100 ps at SS in RVT with scan, OCV and uncertainty.
      - serious
@@ -87,12 +90,12 @@ Findings on the plan
      - Side by side, the inner keystream regfile's 210 west-edge pins sat 0.1 um from the other's obstruction.
      - serious as drawn
      - The two regfiles are stacked, both R0, with their pin edges in line.
-     - the placement check of macro orientation (``make check``); global route with no overflow, and detailed route with no violation after an M5 blockage over the pin column (``runs/route.rst``)
+     - the placement check of macro orientation (``make check``); global route with no overflow, and detailed route with no violation after an M5 blockage over the pin column (``runs/route.rst``); planted fault ``r13_fifo_side_by_side``
    * - R14
      - Port registers at 250 ps and 330 ps against a 300 ps mean meet 80 ps of skew but lie 50 ps from the mean, beyond the 47 ps that sign-off allows.
      - moderate
      - The AXI channel registers form one skew group within 30 ps of the mean at SS and FF.
-     - ``make check-clock``: clock arrival of every AXI port register against the mean at SS and FF
+     - ``make check-clock``: clock arrival of every AXI port register against the mean at SS and FF; planted fault ``r14_capture_late``
 
 Cases found on a second reading
 -------------------------------

@@ -406,7 +406,9 @@ hold at FF.
 
 The offsets halve at FF because the tree's delay does. The memory path
 classes and loops stand as follows in the release run, each at its worst
-path (``make path-classes`` with sign-off's parasitics):
+path (``make path-classes`` with sign-off's parasitics). That report is made
+by the router's timer, which reads setup up to 1 ps below sign-off's own (the
+ring slot counter at +34.0 ps, where sign-off gives +34.8 ps).
 
 .. list-table::
    :header-rows: 1
