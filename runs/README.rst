@@ -170,3 +170,43 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``handoff.rst``
+   * - Q1
+     - 7986d2e
+     - ``signoff run --only faults`` on F3's database with the faults of R9, R10, R13 and R14 added, those of R10 and R14 allowed outside a release for this run: 20 of 20 caught, 830 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-1.0.rst``
+   * - F6
+     - 7986d2e
+     - release run, ``make signoff`` from a fresh clone with no build folder: SIGNOFF PASS, 30 passed, ``lock`` and ``record`` passed, own checks passed
+     - +34.8
+     - 0
+     - +10.0 (both modes)
+     - 0
+     - 0
+     - 12,805
+     - ``release-1.0.rst``
+   * - F7
+     - 7986d2e
+     - release run, ``signoff run --release`` on F6's clone: SIGNOFF PASS, 30 passed, 20 of 20 planted faults caught
+     - +34.8
+     - 0
+     - +10.0 (both modes)
+     - 0
+     - 0
+     - 12,805
+     - ``release-1.0.rst``
+   * - H2
+     - 7986d2e
+     - release run, ``make handoff``, ``make handoff-check``: all passed
+     - +34.8 (views)
+     - 0
+     - +10.0 (views)
+     -
+     -
+     -
+     - ``release-1.0.rst``, ``handoff.rst``

@@ -22,7 +22,7 @@ those in the timer's own constraints (``write_sdc``), and it fails if
 ``at_mean_arrival`` or ``/opt/signoff`` is left in its output. The rest of the
 text is kept as written, ``set_driving_cell`` included.
 
-.. list-table:: Reference pins of the hand-off SDCs (release run H1)
+.. list-table:: Reference pins of the hand-off SDCs (release runs H1 and H2)
    :header-rows: 1
 
    * - Clock
@@ -85,7 +85,7 @@ The two must agree within 1 ps.
 Flat timing against sign-off
 ----------------------------
 
-.. list-table:: Hand-off views against sign-off (release run H1 against F5), slack in ps
+.. list-table:: Hand-off views against sign-off (H1 against F5, and H2 against F7, with equal figures), slack in ps
    :header-rows: 1
 
    * - Mode
@@ -270,8 +270,13 @@ Open items
 Release run
 -----------
 
-In the release run (``release-1.0.rst``) ``make handoff`` built every view in
+In the first release run (H1, on 8b5436e) ``make handoff`` built every view in
 3 min 54 s and ``make handoff-check`` passed every item, with the figures in
-the tables above; the model figures of input setup and clock to output were
-taken in the first reading on the router's SPEF and were not compared again
-item by item.
+the tables above. The release run of 7986d2e (H2, ``release-1.0.rst``) built
+them in 4 min 12 s from F7's clone, and its check passed every item with the
+same figures against F7's reports: the same reference pins, flat timing
+within 0.7 ps of sign-off in both modes at SS, TT and FF, the models at most
+0.2 ps optimistic at the ports, and the abstract's pins, obstructions and
+supply mesh as in the DEF. The model figures of input setup and clock to
+output were taken in the first reading on the router's SPEF and were not
+compared again item by item.

@@ -25,40 +25,41 @@ the project's own checks pass. Items that are not met stand in
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 1066.67 MHz (0.9375 ns) | +34.8 ps (func); +162 ps at TT, +222 ps at FF | F3 |
-| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; reg_clk +1.50 ns, shift setup +4.49 ns | F3 |
-| hold at SS and FF, 8 ps uncertainty | 0 | +10.0 ps worst (FF), both modes | F3 |
-| AXI read / write port budgets | 375 ps / 470 ps each way | constrained as stated, met | F3 |
-| register port and `irq` | 2.0 ns each way | constrained as stated, met | F3 |
-| core_clk insertion at every sink, SS | at most 350 ps | 258.4 ps | F3, `check-clock` |
-| unscheduled skew | at most 80 ps | 25.3 ps | F3, `check-clock` |
-| scheduled offsets | within 15 ps of intent | five clock gates at -30 ps, achieved -28.8 to -36.9 ps (6.9 ps worst) | F3, `check-clock` |
-| AXI port registers against the mean | 30 ps at SS and FF | 9.8 ps (SS), 5.8 ps (FF) | F3, `check-clock` |
-| hold buffers at FF | under 9% of cell area | 1.17% (1,896 cells, 150 um2) | F3, `check-area` |
-| SLVT cells | at most 25% | 2.5% | F3, `check-area` |
-| utilization | 56% | 56% of the frozen netlist sizes the outline (56.1% after the walker change); 58.0% after routing | F3 |
-| outline | 1.4:1, at most 37,900 um2 | 164.646 x 229.77 um die, 37,831 um2 (1.3955), 162.486 x 227.61 um core (1.4008) | F3, `check-area` |
-| signal routing | M1 to M7 | M2 to M7, nothing above M7 | F3, `check-layers` |
-| static IR drop | 2% per rail | 0.59% (4.1 mV), estimate (macro power as stated) | F3 |
-| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | F3 (`test=workload`) |
-| small packets (40 to 80 bytes) | reported | 2,766 bytes per 1,000 cycles | F3 (`test=small`) |
-| size | about 50,000 placed cells (estimate); plan corrected to the measured size; synthesized at most 1.5 x 100,000 | 76,631 cells at synthesis, 84,228 placed, 12,805 um2 of cells | F3 (breakdown in the specification, `runs/sizing.rst`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (F3); 30 passed with `--release` | F3, F5 |
+| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 1066.67 MHz (0.9375 ns) | +34.8 ps (func); +162 ps at TT, +222 ps at FF | F6 |
+| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; reg_clk +1.50 ns, shift setup +4.49 ns | F6 |
+| hold at SS and FF, 8 ps uncertainty | 0 | +10.0 ps worst (FF), both modes | F6 |
+| AXI read / write port budgets | 375 ps / 470 ps each way | constrained as stated, met | F6 |
+| register port and `irq` | 2.0 ns each way | constrained as stated, met | F6 |
+| core_clk insertion at every sink, SS | at most 350 ps | 258.4 ps | F6, `check-clock` |
+| unscheduled skew | at most 80 ps | 25.3 ps | F6, `check-clock` |
+| scheduled offsets | within 15 ps of intent | five clock gates at -30 ps, achieved -28.8 to -36.9 ps (6.9 ps worst) | F6, `check-clock` |
+| AXI port registers against the mean | 30 ps at SS and FF | 9.8 ps (SS), 5.8 ps (FF) | F6, `check-clock` |
+| hold buffers at FF | under 9% of cell area | 1.17% (1,896 cells, 150 um2) | F6, `check-area` |
+| SLVT cells | at most 25% | 2.5% | F6, `check-area` |
+| utilization | 56% | 56% of the frozen netlist sizes the outline (56.1% after the walker change); 58.0% after routing | F6 |
+| outline | 1.4:1, at most 37,900 um2 | 164.646 x 229.77 um die, 37,831 um2 (1.3955), 162.486 x 227.61 um core (1.4008) | F6, `check-area` |
+| signal routing | M1 to M7 | M2 to M7, nothing above M7 | F6, `check-layers` |
+| static IR drop | 2% per rail | 0.59% (4.1 mV), estimate (macro power as stated) | F6 |
+| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | F6 (`test=workload`) |
+| small packets (40 to 80 bytes) | reported | 2,766 bytes per 1,000 cycles | F6 (`test=small`) |
+| size | about 50,000 placed cells (estimate); plan corrected to the measured size; synthesized at most 1.5 x 100,000 | 76,631 cells at synthesis, 84,228 placed, 12,805 um2 of cells | F6 (breakdown in the specification, `runs/sizing.rst`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (F6); 30 passed with `--release` (F7) | F6, F7 |
 
-F3 is the whole sign-off run `make signoff SIGNOFF_ARGS="-j 4 --record"` on
-the routed database of commit 6e1e40f (record `runs/signoff-3.rst`, figures
-in `runs/signoff.csv`). The release run (F4 and F5 below) rebuilt that
-database from a fresh clone and gave the same figures, which its `record`
-check compared.
+F6 is the release run's `make signoff SIGNOFF_ARGS="-j 4"` from a fresh
+clone of commit 7986d2e with no build folder. Its `record` check compared
+the rebuilt figures with those that run F3 recorded in `runs/signoff.csv`
+(`make signoff SIGNOFF_ARGS="-j 4 --record"` on the routed database of
+commit 6e1e40f, record `runs/signoff-3.rst`), and every one was equal.
 
 ## Release 1.0
 
-Release 1.0 is commit 8b5436e (tag `v1.0`). Its release run started from a
-fresh clone with no build folder: `make signoff` (F4: SIGNOFF PASS, 29
-passed, own checks passed), then `signoff run signoff/ula.toml --release` (F5:
-SIGNOFF PASS, 30 passed, the planted faults and the record included), then
-`make handoff` and `make handoff-check` (H1: every view built and read back
-within 0.7 ps of sign-off). Record: `runs/release-1.0.rst`. Nothing is open. Timing paths through the SRAM macros are estimates,
+Release 1.0 is commit 7986d2e (tag `v1.0`). Its release run started from a
+fresh clone with no build folder: `make signoff` (F6: SIGNOFF PASS, 30
+passed, lock and record included, own checks passed), then `signoff run
+signoff/ula.toml --release` (F7: SIGNOFF PASS, 30 passed, all 20 planted
+faults caught), then `make handoff` and `make handoff-check` (H2: every view
+built and read back within 0.7 ps of sign-off). Record:
+`runs/release-1.0.rst`. Nothing is open. Timing paths through the SRAM macros are estimates,
 because the macros have a typical timing view only; power and IR drop are
 estimates for the same reason.
 
@@ -118,7 +119,7 @@ Changes after the freeze, each with its reason:
 These cover what `signoff` does not measure. Each prints a PASS or FAIL line
 with its figure and was seen to fail on a broken input.
 
-| Target | Check | Result (F3) |
+| Target | Check | Result (F6) |
 |---|---|---|
 | scan shift through every chain on the routed netlist | `make check-scan-shift` | 8 chains (2,380 x 5 and 2,379 x 2 on core_clk, 85 on reg_clk) shift exactly their length |
 | no control output unknown after reset (four-state netlist simulation) | `make check-reset-x` | 8 control outputs known from cycle 6 of reset on |
@@ -139,7 +140,7 @@ with its figure and was seen to fail on a broken input.
 
 ## Open items
 
-`signoff/pending` is empty: F3 met every target.
+`signoff/pending` is empty: F6 met every target.
 
 Mutants that survive the testbench (28 of 30 and 20 of 20 control mutants
 caught, run `signoff run signoff/ula.toml --only bench,mutants` after the
@@ -167,7 +168,7 @@ covers:
   plan's two beats), so that eight ring fetches can be in flight. A smaller
   one is left to a later area recovery.
 - Scan SI endpoints take three quarters of the hold buffers (1,409 of 1,896
-  in F3), because the chains are stitched by location and not by clock leaf.
+  in `make hold-classes` on F6's database), because the chains are stitched by location and not by clock leaf.
 - The power grid has M7 straps under the M9 straps, besides the M5/M6 straps
   and the M8/M9 mesh, because the grid generator would not join M6 to M8.
 - CI proves the placed netlist against the RTL; the routed netlist is proved
