@@ -35,6 +35,12 @@ beside the project with no build folder, in this order:
    PASS area: hold buffers 1,896 cells, 1.17% (limit 9%), SLVT 2.5% (limit 25%),
         utilization 58.0%, outline 1.3955, core 1.4008
 
+``release-1.0-report.json`` (verdict, figures and each check's result) and
+``release-1.0-paths.txt`` (the worst setup path at SS and hold path at FF of
+each clock in both modes, each named by its path class or loop) are excerpts
+of F7's report, made by ``flow/report_excerpt.py``. Their paths equal F3's
+(``signoff-3-paths.txt``). ``layout.png`` is the picture of F6's database.
+
 The ``record`` check compared every figure with ``signoff.csv`` (run F3), and
 all were equal. The planted faults and what caught them in F7:
 

@@ -11,7 +11,7 @@ SRAM macros.
 
 <img src="runs/layout.png" width="300" alt="routed layout">
 
-The routed layout (`runs/layout.png`, made by `make picture` and reduced in
+The routed layout of F6's database (`runs/layout.png`, made by `make picture` and reduced in
 size; fill and the M8/M9 mesh hidden). Input staging is the west column,
 output staging the east column, the keystream FIFO centre-west, contexts and
 descriptors on the north edge.
@@ -59,7 +59,8 @@ passed, lock and record included, own checks passed), then `signoff run
 signoff/ula.toml --release` (F7: SIGNOFF PASS, 30 passed, all 20 planted
 faults caught), then `make handoff` and `make handoff-check` (H2: every view
 built and read back within 0.7 ps of sign-off). Record:
-`runs/release-1.0.rst`. Nothing is open. Timing paths through the SRAM macros are estimates,
+`runs/release-1.0.rst`, with the report and path excerpts
+`runs/release-1.0-report.json` and `runs/release-1.0-paths.txt`. Nothing is open. Timing paths through the SRAM macros are estimates,
 because the macros have a typical timing view only; power and IR drop are
 estimates for the same reason.
 
@@ -111,7 +112,7 @@ Changes after the freeze, each with its reason:
   40-bit address space (causes `KIND` and `LENGTH`). A design review of the
   landed work found both outcomes unspecified, and a fragment across the top
   could have produced a read burst that wraps to address 0. It added 26
-  flops; synthesis gives 76,631 cells and 10,871 um2 against 76,136 and
+  flops; synthesis gives 76,631 cells and 10,871 um2 (F6) against 76,136 and
   10,820 um2 at the freeze.
 
 ## Own checks
@@ -143,8 +144,7 @@ with its figure and was seen to fail on a broken input.
 `signoff/pending` is empty: F6 met every target.
 
 Mutants that survive the testbench (28 of 30 and 20 of 20 control mutants
-caught, run `signoff run signoff/ula.toml --only bench,mutants` after the
-last testbench change), each with its reason:
+caught in F6), each with its reason:
 
 - Output staging bank 1's enable stuck at 1 (`ula_writer.sv:195`) changes
   only `axi_wr_wdata` while `axi_wr_wvalid` is low, which the interface
@@ -153,19 +153,22 @@ last testbench change), each with its reason:
   state (`ula_walker.sv:443`) differs only in a state code the walker never
   enters. `make proof-walker` proves it equivalent to the RTL: a miter of the
   two walkers in SymbiYosys, with the memory wrappers cut out and their read
-  data shared, proved by k-induction of depth 8 (about a minute). The
+  data shared, proved by k-induction of depth 8 (56 s at commit 1757dd9). The
   equivalence checker gave no answer on it (see `tools/README.rst`).
 
 Known weaknesses, found by unit benches, review or reasoning, that no target
 covers:
 
-- The gather reader reaches 14.5 bytes a cycle, not 16, at a 256-cycle read
-  round trip, because a read ID stays busy until the aligner releases its
+- The gather reader reaches about 14.5 bytes a cycle, not 16, at a 256-cycle read
+  round trip (a unit testbench of the gather reader during the RTL work, which
+  the repository does not keep; no run here measures it), because a read ID stays busy until the aligner releases its
   rows. The keystream (3.2 bytes a cycle) remains the limit of the workload.
 - Ring dispatch takes about 9 cycles per one-slot descriptor at a 256-cycle
-  round trip (2 cycles at 40), which limits very small packets.
+  round trip (run S3, `runs/sizing.rst`), and about 2 cycles at 40 (a unit
+  testbench of the walker that the repository does not keep), which limits
+  very small packets.
 - The ring holding register is 32 words (2,048 flops, 6,936 cells over the
-  plan's two beats), so that eight ring fetches can be in flight. A smaller
+  plan's two beats, run S3), so that eight ring fetches can be in flight. A smaller
   one is left to a later area recovery.
 - Scan SI endpoints take three quarters of the hold buffers (1,409 of 1,896
   in `make hold-classes` on F6's database), because the chains are stitched by location and not by clock leaf.
@@ -173,7 +176,7 @@ covers:
   and the M8/M9 mesh, because the grid generator would not join M6 to M8.
 - CI proves the placed netlist against the RTL; the routed netlist is proved
   by sign-off's equiv and rtl checks, where 40 of 51,757 points rest on
-  random cycles. CI's own constraint check reads the func SDC only; the early
+  random cycles (F6). CI's own constraint check reads the func SDC only; the early
   sign-off reads both modes. CI's grid check at global placement does not see
   a missing M1 or M2 rail (sign-off's grid check does).
 - The hand-off Liberty leaves out exceptions with -through or -to, which
