@@ -12,7 +12,7 @@ planted fault (``[[fault]]`` in ``signoff/ula.toml``, patch or script in
 ``tests/cases/faults/``) that undoes the fix and that the run or check must
 catch in sign-off's ``faults`` check. R11 has no planted fault, because its
 case needs a new synthesis and placement. A run that has not been made
-yet is marked as open; its state is kept in ``signoff/pending``.
+yet is marked as open; its state is kept in ``tb/pending``.
 
 Findings on the plan
 --------------------

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-The release run was made on commit 7986d2e (tag ``v1.0``) from a fresh clone
+The release run was made on commit 7986d2e from a fresh clone
 beside the project with no build folder, in this order:
 
 1. ``make signoff SIGNOFF_ARGS="-j 4"`` (run F6): every stage from synthesis
@@ -118,5 +118,5 @@ An earlier release run (F4 and F5, on commits 40062a7 and 8b5436e) also gave
 SIGNOFF PASS with the same figures, but its ``make signoff`` ran in a clone
 outside the project's parent folder, where the ``lock`` check was not
 applicable, and the clone was brought to a later commit before ``--release``.
-The run above replaces it, and the tag ``v1.0`` was moved from 8b5436e to
-7986d2e, which also adds the planted faults of R9, R10, R13 and R14.
+The run above replaces it. Release 1.0 is commit 7986d2e, which also adds
+the planted faults of R9, R10, R13 and R14.

@@ -79,6 +79,11 @@ figure = "die_height_um"
 min = 229.7
 max = 229.8
 
+# area recovery: standard cells at least 10% below release 1.0's 12,805 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 11524
+
 # review findings with their fixes undone
 [[fault]]
 name = "r1_close_without_padding"

@@ -21,7 +21,7 @@ descriptors on the north edge.
 Figures come from the run named in the last column; runs are listed in
 `runs/README.rst`. `signoff` gives SIGNOFF PASS on the routed database, and
 the project's own checks pass. Items that are not met stand in
-`signoff/pending` and under "Open items" below.
+`tb/pending` and under "Open items" below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -53,7 +53,7 @@ commit 6e1e40f, record `runs/signoff-3.rst`), and every one was equal.
 
 ## Release 1.0
 
-Release 1.0 is commit 7986d2e (tag `v1.0`). Its release run started from a
+Release 1.0 is commit 7986d2e. Its release run started from a
 fresh clone with no build folder: `make signoff` (F6: SIGNOFF PASS, 30
 passed, lock and record included, own checks passed), then `signoff run
 signoff/ula.toml --release` (F7: SIGNOFF PASS, 30 passed, all 20 planted
@@ -141,7 +141,7 @@ with its figure and was seen to fail on a broken input.
 
 ## Open items
 
-`signoff/pending` is empty: F6 met every target.
+`tb/pending` holds the open items (it replaced `signoff/pending`, which release 1.0 left empty). Release 1.0 (F6) met every target of that release.
 
 Mutants that survive the testbench (28 of 30 and 20 of 20 control mutants
 caught in F6), each with its reason:
@@ -159,17 +159,16 @@ caught in F6), each with its reason:
 Known weaknesses, found by unit benches, review or reasoning, that no target
 covers:
 
-- The gather reader reaches about 14.5 bytes a cycle, not 16, at a 256-cycle read
-  round trip (a unit testbench of the gather reader during the RTL work, which
-  the repository does not keep; no run here measures it), because a read ID stays busy until the aligner releases its
-  rows. The keystream (3.2 bytes a cycle) remains the limit of the workload.
+- A gather read ID stays busy until the aligner releases its rows, so the
+  reader's rate depends on the aligner draining input staging. No kept run
+  measures the reader alone. The keystream (3.2 bytes a cycle) remains the
+  limit of the workload.
 - Ring dispatch takes about 9 cycles per one-slot descriptor at a 256-cycle
-  round trip (run S3, `runs/sizing.rst`), and about 2 cycles at 40 (a unit
-  testbench of the walker that the repository does not keep), which limits
-  very small packets.
+  round trip (run S3, `runs/sizing.rst`), which limits very small packets.
 - The ring holding register is 32 words (2,048 flops, 6,936 cells over the
-  plan's two beats, run S3), so that eight ring fetches can be in flight. A smaller
-  one is left to a later area recovery.
+  plan's two beats, run S3). The interface holds `axi_rd_rready` high, so
+  every ring beat in flight must have its words reserved, and eight four-beat
+  fetches are in flight over the 256-cycle round trip.
 - Scan SI endpoints take three quarters of the hold buffers (1,409 of 1,896
   in `make hold-classes` on F6's database), because the chains are stitched by location and not by clock leaf.
 - The power grid has M7 straps under the M9 straps, besides the M5/M6 straps
