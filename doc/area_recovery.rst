@@ -38,7 +38,8 @@ between the walker and the keystream unit.
      - the slot may be shared by a later command of the same row
    * - users
      - 5
-     - commands that hold the slot, 0 to 17
+     - commands that hold the slot, 0 to 17 (16 queued, counting the FIFO's
+       head register, and one in the keystream unit)
 
 A keystream command keeps ``COUNT`` (32 bits), the block count (12 bits) and
 the slot (3 bits), 47 bits in place of 177.
@@ -47,17 +48,29 @@ When the walker posts a keystream command, the store looks for a slot whose
 ``match`` is set and whose row is the descriptor's row. On a hit the command
 takes that slot. Otherwise the lowest slot with no users is filled with the
 key and ``BEARER`` of the context row that the walker read for this
-descriptor, so the key is exactly the one release 1.0 would have carried. When
-every slot is in use and none matches, the walker's dispatch waits, which
-holds back all three commands of the descriptor. A slot's users count rises
-when a command takes it and falls when the keystream unit has issued the
-command's last counter block. The keystream unit reads the key and
-``BEARER`` from the slot of the command in progress, so its own 128-bit key
-register goes too. Eight slots cover every context row that the longest
-queue can hold in the bench's traffic (six bearers in the small-packet run).
+descriptor, so the key is exactly the one release 1.0 would have carried.
+When every slot is in use and none matches, the keystream command waits in
+the walker's dispatch stage, exactly as it waits for a full FIFO, while the
+descriptor's fragment and aligner commands may already be posted. The slot
+is taken when the command is posted, not when the descriptor is checked, so
+two descriptors checked in successive cycles never count on one free slot.
+The wait always ends, because each queued command frees its slot when the
+keystream unit finishes it, and that never depends on the waiting
+descriptor.
 
-A register-port context commit is the only event that changes a key. At a
-commit every slot loses ``match``, so no command posted after it shares a
+A slot's users count rises when a command takes it and falls when the
+keystream unit has issued the command's last counter block. The AES units
+take the key at the issue of a block and then run from their own round-key
+registers, so the keystream unit reads the key and ``BEARER`` from the slot
+of the command in progress and its own 128-bit key register goes. Eight
+slots cover every context row that the longest queue holds in the bench's
+traffic (six bearers in the small-packet run). More rows in flight only make
+dispatch wait.
+
+A register-port context commit is the only event that changes a key, and it
+succeeds while the block is busy only on a row that is disabled in memory,
+which no queued keystream command can use. At a commit every slot still
+loses ``match``, so no command posted after it shares a
 slot filled before it. A descriptor that sits in the walker's dispatch stage
 during a commit was read before it, so its command fills a fresh slot with
 ``match`` clear. Commands already queued keep the key they were posted with,
@@ -119,21 +132,30 @@ Expected size
      - Planned flops
    * - keystream commands, with the key store
      - 2,846
-     - 752 + 1,160
+     - 766 + 1,160
    * - aligner commands
      - 2,446
-     - 1,520
+     - 1,534
    * - placement records
      - 446
-     - 240
+     - 254, and 13 for the aligner's tag and row counters
    * - fragment commands
      - 926
      - 926
 
-The plan removes about 2,200 flops with their write and read multiplexers
-(2,066 in the FIFOs and the keystream unit's 128-bit key register), near
-1,100 um2 at synthesis. The figures measured after synthesis replace
-these in the specification's cell count.
+Each FIFO figure includes its 14 control flops. After synthesis in release
+1.0 an aligner command holds 152 bits and a placement record 27, because the
+fragment end flag is never read. The plan removes about 2,000 flops with
+their write and read multiplexers, and the keystream unit's 128-bit key
+register, which is near 1,100 um2 at synthesis. A trial synthesis of the
+parts put the saving at about 1,116 um2 against the 1,087 um2 that the goal
+asks, so the margin is small. The aligner sequencer's copy of the command
+can shrink with the overlay (57 flops) if more is needed. The key now
+reaches the first round key through the store's eight-way select, which took
+about 30 ps from that path in the trial synthesis. If the path misses, the
+key register returns, loaded from the store when the command is accepted, and
+the saving falls by about 60 um2. The figures measured after synthesis
+replace these in the specification's cell count.
 
 Cases
 -----
@@ -141,9 +163,12 @@ Cases
 Each case below must give the release 1.0 outcome.
 
 - A register-port commit to a disabled row while commands posted with the
-  row's old key are queued. The queued commands keep their slot and the old
-  key. The commit clears ``match``, so the first command after the row is
-  enabled again fills a new slot with the new key.
+  row's old key are queued. A row with queued commands was enabled when it
+  was read, and a commit to an enabled row is refused while the block is
+  busy, so the row cannot have been disabled in between. Were it so, the
+  queued commands would keep their slot and the old key, and the first
+  command after the row is enabled again fills a new slot with the new key,
+  because the commit cleared ``match``.
 - A core reset with keystream commands queued and a block in flight. The
   store, the FIFOs and the counters are reset together, and no slot is held
   after the reset.
