@@ -90,8 +90,11 @@ $(STAMPS)/detail_place.md5: $(FLOW)/scan_stitch.odb FORCE
 $(STAMPS)/cts.md5: $(FLOW)/detail_place.odb FORCE
 	$(call stamp,$(FLOW)/detail_place.odb flow/cts.tcl flow/clock_schedule.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC),$(PNR_CTS_OPTIONS))
 
-$(STAMPS)/shift_hold.md5: $(FLOW)/cts.odb FORCE
-	$(call stamp,$(FLOW)/cts.odb flow/shift_hold.tcl flow/reports.tcl flow/settings.tcl $(SHIFT_SDC))
+$(STAMPS)/scan_order.md5: $(FLOW)/cts.odb FORCE
+	$(call stamp,$(FLOW)/cts.odb flow/scan_order.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC),$(PNR_PORT_REPAIR_OPTIONS))
+
+$(STAMPS)/shift_hold.md5: $(FLOW)/scan_order.odb FORCE
+	$(call stamp,$(FLOW)/scan_order.odb flow/shift_hold.tcl flow/reports.tcl flow/settings.tcl $(SHIFT_SDC))
 
 $(STAMPS)/route.md5: $(FLOW)/shift_hold.odb FORCE
 	$(call stamp,$(FLOW)/shift_hold.odb flow/route.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC))
@@ -338,7 +341,7 @@ CELL_MODELS := $(CHECKS)/cells/models.f
 KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 # the kit's clock gates are named again by tb/cells, which comes last so that its model stands
 NETSIM_FILES = $(CHECK_NETLIST) -f $(CELL_MODELS) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v)
-SCAN_SHIFT_ARGS = $(shell awk '$$1 ~ /^[0-9]+$$/ { printf "+length%s=%s ", $$1, $$3 }' $(FLOW)/reports/scan_chains.txt) \
+SCAN_SHIFT_ARGS = $(shell awk '$$1 ~ /^[0-9]+$$/ { printf "+length%s=%s ", $$1, $$3 }' $(FLOW)/reports/scan_order.txt) \
   +flops=$(shell grep -c '^ *SDF' $(CHECK_NETLIST))
 OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins check-layers
 

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 # registers, which func mode leaves without a hold check, need hold repair of their own; the
 # shift constraints are read alone, because the port budgets of a second mode in one session lost
 # their reference pin and came out 241 ps short
-open_stage cts corners shift
+open_stage scan_order corners shift
 set reports $flow_out/reports
 file mkdir $reports
 
