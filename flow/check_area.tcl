@@ -2,8 +2,8 @@ source flow/settings.tcl
 
 set hold_limit 9.0
 set slvt_limit 25.0
-set utilization_target 56.0
-set outline_ratio 1.4
+set utilization_target [expr {100.0 * $utilization}]
+set outline_ratio $aspect
 set outline_tolerance 1.0
 
 proc area_of {master} {
