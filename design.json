@@ -15,6 +15,7 @@
     "rtl/ula_clock_gate.sv",
     "rtl/ula_fifo.sv",
     "rtl/ula_gather_reader.sv",
+    "rtl/ula_key_store.sv",
     "rtl/ula_keystream.sv",
     "rtl/ula_reg_bank.sv",
     "rtl/ula_reg_bridge.sv",

@@ -118,6 +118,7 @@ module ula
   logic [255:0] ctx_rdata;
   logic         ctx_done;
   logic         ctx_refused;
+  logic         ctx_commit;
   logic         block_done;
   logic         block_failed;
   logic         system_idle;
@@ -170,9 +171,9 @@ module ula
   logic         frag_in_valid;
   logic         frag_in_ready;
   frag_cmd_t    frag_in;
-  logic         ks_in_valid;
-  logic         ks_in_ready;
-  ks_cmd_t      ks_in;
+  logic         ks_post_valid;
+  logic         ks_post_ready;
+  ks_post_t     ks_post;
   logic         align_in_valid;
   logic         align_in_ready;
   align_cmd_t   align_in;
@@ -203,6 +204,7 @@ module ula
     .ctx_rdata       (ctx_rdata),
     .ctx_done        (ctx_done),
     .ctx_refused     (ctx_refused),
+    .ctx_commit      (ctx_commit),
     .ring_ar_valid   (ring_ar_valid),
     .ring_ar_ready   (ring_ar_ready),
     .ring_ar_addr    (ring_ar_addr),
@@ -214,12 +216,37 @@ module ula
     .frag_valid      (frag_in_valid),
     .frag_ready      (frag_in_ready),
     .frag            (frag_in),
-    .ks_valid        (ks_in_valid),
-    .ks_ready        (ks_in_ready),
-    .ks              (ks_in),
+    .ks_valid        (ks_post_valid),
+    .ks_ready        (ks_post_ready),
+    .ks              (ks_post),
     .align_valid     (align_in_valid),
     .align_ready     (align_in_ready),
     .align           (align_in)
+  );
+
+  // key store
+  logic         ks_in_valid;
+  logic         ks_in_ready;
+  ks_cmd_t      ks_in;
+  logic [2:0]   key_slot;
+  logic         key_last;
+  logic [127:0] slot_key;
+  logic [4:0]   slot_bearer;
+
+  ula_key_store u_key_store (
+    .clk        (core_clk),
+    .reset      (core_reset),
+    .commit     (ctx_commit),
+    .post_valid (ks_post_valid),
+    .post_ready (ks_post_ready),
+    .post       (ks_post),
+    .cmd_valid  (ks_in_valid),
+    .cmd_ready  (ks_in_ready),
+    .cmd        (ks_in),
+    .use_slot   (key_slot),
+    .use_last   (key_last),
+    .use_key    (slot_key),
+    .use_bearer (slot_bearer)
   );
 
   // command fifos
@@ -412,6 +439,10 @@ module ula
     .cmd_valid  (ks_valid),
     .cmd_ready  (ks_ready),
     .cmd        (ks),
+    .key_slot   (key_slot),
+    .key_last   (key_last),
+    .key        (slot_key),
+    .bearer     (slot_bearer),
     .out_valid  (key_valid),
     .out_pop    (key_pop),
     .out_data   (key_data),

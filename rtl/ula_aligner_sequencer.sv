@@ -6,10 +6,7 @@ module ula_aligner_sequencer
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
-  // placement records mark the packet end, so the payload length goes unread
-  /* verilator lint_off UNUSEDSIGNAL */
   input  align_cmd_t  cmd,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        place_valid,
   output logic        place_ready,
@@ -52,27 +49,18 @@ module ula_aligner_sequencer
 
   typedef struct packed {
     placement_t place;
-    logic [4:0] last_index;
     logic [4:0] single_count;
     logic [4:0] first_count;
     logic [4:0] last_count;
   } burst_t;
 
-  // command register, without the payload length (packet_end ends a packet)
-  typedef struct packed {
-    align_kind_t kind;
-    logic [71:0] header;
-    logic [3:0]  header_length;
-    logic [15:0] cipher_offset;
-    logic        cipher;
-    logic        failed;
-    logic [39:0] block_addr;
-    logic [19:0] block_size;
-  } held_cmd_t;
-
-  logic      cmd_held;
-  held_cmd_t cmd_q;
-  logic      cmd_take;
+  // command register
+  logic        cmd_held;
+  align_cmd_t  cmd_q;
+  logic        cmd_take;
+  logic [33:0] cmd_block_addr;
+  logic [19:0] cmd_block_size;
+  logic        cmd_failed;
 
   assign cmd_ready = ~cmd_held;
 
@@ -88,16 +76,13 @@ module ula_aligner_sequencer
 
   always_ff @(posedge clk) begin
     if (~cmd_held) begin
-      cmd_q.kind <= cmd.kind;
-      cmd_q.header <= cmd.header;
-      cmd_q.header_length <= cmd.header_length;
-      cmd_q.cipher_offset <= cmd.cipher_offset;
-      cmd_q.cipher <= cmd.cipher;
-      cmd_q.failed <= cmd.failed;
-      cmd_q.block_addr <= cmd.block_addr;
-      cmd_q.block_size <= cmd.block_size;
+      cmd_q <= cmd;
     end
   end
+
+  assign cmd_block_addr = cmd_q.data[33:0];
+  assign cmd_block_size = cmd_q.data[53:34];
+  assign cmd_failed = cmd_q.data[0];
 
   // placement records, with lane counts worked out on the way in
   burst_t burst_in;
@@ -107,7 +92,6 @@ module ula_aligner_sequencer
 
   always_comb begin
     burst_in.place = place;
-    burst_in.last_index = place.beats - 5'd1;
     burst_in.single_count = {1'b0, place.last_lane} - {1'b0, place.first_lane} + 5'd1;
     burst_in.first_count = 5'd16 - {1'b0, place.first_lane};
     burst_in.last_count = {1'b0, place.last_lane} + 5'd1;
@@ -126,6 +110,20 @@ module ula_aligner_sequencer
     .out_take  (head_take)
   );
 
+  // tag and first row of the head burst, taken in the reader's issue order
+  logic [3:0]  burst_tag;
+  logic [8:0]  burst_row;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst_tag <= 4'd0;
+      burst_row <= 9'd0;
+    end else if (head_take) begin
+      burst_tag <= burst_tag + 4'd1;
+      burst_row <= burst_row + {5'd0, head.place.last_beat} + 9'd1;
+    end
+  end
+
   // sequencer state
   logic        in_packet;
   logic [4:0]  beat_index;
@@ -135,7 +133,7 @@ module ula_aligner_sequencer
   logic [19:0] block_left;
   logic [12:0] bank_room;
   logic [3:0]  fill;
-  logic [39:0] block_addr;
+  logic [39:6] block_addr;
   logic [19:0] block_size;
   logic        first_claim;
   logic        next_bank;
@@ -153,7 +151,7 @@ module ula_aligner_sequencer
   logic [4:0]  beat_cipher_lane;
 
   assign head_first = (beat_index == 5'd0);
-  assign head_last = (beat_index == head.last_index);
+  assign head_last = (beat_index == {1'b0, head.place.last_beat});
   assign beat_low = head_first ? head.place.first_lane : 4'd0;
   assign beat_high = head_last ? head.place.last_lane : 4'd15;
 
@@ -197,7 +195,7 @@ module ula_aligner_sequencer
   assign want_open = ~in_packet & cmd_held & (cmd_q.kind == ALIGN_OPEN);
   assign want_header = ~in_packet & cmd_held & (cmd_q.kind == ALIGN_SUBPDU);
   assign want_close = ~in_packet & cmd_held & (cmd_q.kind != ALIGN_OPEN) & (cmd_q.kind != ALIGN_SUBPDU);
-  assign want_beat = in_packet & head_valid & burst_done[head.place.tag];
+  assign want_beat = in_packet & head_valid & burst_done[burst_tag];
 
   always_comb begin
     if (in_packet) begin
@@ -218,7 +216,7 @@ module ula_aligner_sequencer
   assign claim = issue & need_bank;
   assign claim_bank = next_bank;
   assign claim_first = first_claim;
-  assign claim_addr = block_addr;
+  assign claim_addr = {block_addr, 6'd0};
   assign claim_size = block_size;
 
   always_ff @(posedge clk) begin
@@ -253,9 +251,9 @@ module ula_aligner_sequencer
   // byte and keystream positions
   always_ff @(posedge clk) begin
     if (want_open) begin
-      block_addr <= cmd_q.block_addr;
-      block_size <= cmd_q.block_size;
-      block_left <= cmd_q.block_size;
+      block_addr <= cmd_block_addr;
+      block_size <= cmd_block_size;
+      block_left <= cmd_block_size;
       bank_room <= 13'd0;
       fill <= 4'd0;
     end
@@ -301,8 +299,8 @@ module ula_aligner_sequencer
 
   always_ff @(posedge clk) begin
     if (plan_take) begin
-      plan_row <= head.place.row + {4'd0, beat_index};
-      plan_tag <= head.place.tag;
+      plan_row <= burst_row + {4'd0, beat_index};
+      plan_tag <= burst_tag;
       plan_stage <= in_packet;
       plan_low <= in_packet ? beat_low : 4'd0;
       plan_high <= beat_high;
@@ -315,12 +313,12 @@ module ula_aligner_sequencer
       if (in_packet) begin
         plan_literal <= 72'd0;
       end else if (want_header) begin
-        plan_literal <= cmd_q.header;
+        plan_literal <= cmd_q.data;
       end else begin
         plan_literal <= {64'd0, pad_byte};
       end
       plan_close <= ~in_packet & want_close;
-      plan_failed <= in_packet ? burst_error[head.place.tag] : (want_close & cmd_q.failed);
+      plan_failed <= in_packet ? burst_error[burst_tag] : (want_close & cmd_failed);
     end
   end
 

@@ -73,7 +73,6 @@ module ula_gather_reader
   logic [3:0]  burst_len;
   logic [3:0]  burst_first_lane;
   logic [3:0]  burst_last_lane;
-  logic        burst_fragment_end;
   logic        burst_packet_end;
 
   // tag and row state
@@ -133,7 +132,6 @@ module ula_gather_reader
       burst_len <= split_len;
       burst_first_lane <= split_addr[3:0];
       burst_last_lane <= split_end[3:0];
-      burst_fragment_end <= split_final;
       burst_packet_end <= split_final & split_frag_last;
     end
   end
@@ -207,7 +205,7 @@ module ula_gather_reader
     end
   end
 
-  // placement register
+  // placement register, without the tag and row that the aligner counts for itself
   always_ff @(posedge clk) begin
     if (reset) begin
       place_valid <= 1'b0;
@@ -220,12 +218,9 @@ module ula_gather_reader
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      place.tag <= tag_next;
-      place.row <= row_next;
-      place.beats <= {1'b0, burst_len} + 5'd1;
+      place.last_beat <= burst_len;
       place.first_lane <= burst_first_lane;
       place.last_lane <= burst_last_lane;
-      place.fragment_end <= burst_fragment_end;
       place.packet_end <= burst_packet_end;
     end
   end

@@ -9,6 +9,10 @@ module ula_keystream
   input  logic         cmd_valid,
   output logic         cmd_ready,
   input  ks_cmd_t      cmd,
+  output logic [2:0]   key_slot,
+  output logic         key_last,
+  input  logic [127:0] key,
+  input  logic [4:0]   bearer,
   output logic         out_valid,
   input  logic         out_pop,
   output logic [127:0] out_data,
@@ -19,9 +23,7 @@ module ula_keystream
 
   // command in progress
   logic         active;
-  logic [127:0] key;
   logic [31:0]  count;
-  logic [4:0]   bearer;
   logic [11:0]  index;
   logic [11:0]  last_index;
   logic         issue;
@@ -31,6 +33,7 @@ module ula_keystream
 
   assign issue_last = issue && index == last_index;
   assign cmd_ready = !active || issue_last;
+  assign key_last = issue_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -40,12 +43,13 @@ module ula_keystream
     end
   end
 
+  // The key and bearer are read from the key store by slot. The units take the key at load only,
+  // so the slot is released as soon as the last block issues.
   // A block count of 0 is taken as 4096, which a packet of 65521 bytes or more needs.
   always_ff @(posedge clk) begin
     if (cmd_valid && cmd_ready) begin
-      key <= cmd.key;
+      key_slot <= cmd.slot;
       count <= cmd.count;
-      bearer <= cmd.bearer;
       last_index <= cmd.blocks - 12'd1;
       index <= '0;
     end else if (issue) begin

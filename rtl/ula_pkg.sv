@@ -60,12 +60,22 @@ package ula_pkg;
     logic last;
   } frag_cmd_t;
 
-  // walker to keystream unit: one packet's counter blocks
+  // walker to key store: one packet's counter blocks, with the key of its row
   typedef struct packed {
     logic [127:0] key;
-    logic [31:0] count;
     logic [4:0] bearer;
+    logic [5:0] row;
+    logic [31:0] count;
     logic [11:0] blocks;  // 0 stands for 4096
+  } ks_post_t;
+
+  // key store to keystream unit
+  localparam int KEY_SLOTS = 8;
+
+  typedef struct packed {
+    logic [31:0] count;
+    logic [11:0] blocks;  // 0 stands for 4096
+    logic [2:0] slot;
   } ks_cmd_t;
 
   // walker to aligner
@@ -75,26 +85,21 @@ package ula_pkg;
     ALIGN_CLOSE = 2'd2
   } align_kind_t;
 
+  // data holds the subheader bytes (SUBPDU), the block address bits 39:6 in 33:0 and the
+  // block size in 53:34 (OPEN), or the failed flag in 0 (CLOSE)
   typedef struct packed {
     align_kind_t kind;
-    logic [71:0] header;
+    logic [71:0] data;
     logic [3:0] header_length;
-    logic [LENGTH_W-1:0] payload_length;
     logic [LENGTH_W-1:0] cipher_offset;
     logic cipher;
-    logic failed;
-    logic [ADDR_W-1:0] block_addr;
-    logic [BLOCK_SIZE_W-1:0] block_size;
   } align_cmd_t;
 
-  // gather reader to aligner: one burst as it sits in input staging
+  // gather reader to aligner: one burst, in tag and row order
   typedef struct packed {
-    logic [3:0] tag;
-    logic [8:0] row;
-    logic [4:0] beats;
+    logic [3:0] last_beat;
     logic [3:0] first_lane;
     logic [3:0] last_lane;
-    logic fragment_end;
     logic packet_end;
   } placement_t;
 

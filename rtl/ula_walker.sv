@@ -32,6 +32,7 @@ module ula_walker
   output logic [255:0] ctx_rdata,
   output logic         ctx_done,
   output logic         ctx_refused,
+  output logic         ctx_commit,
 
   output logic         ring_ar_valid,
   input  logic         ring_ar_ready,
@@ -47,7 +48,7 @@ module ula_walker
   output frag_cmd_t    frag,
   output logic         ks_valid,
   input  logic         ks_ready,
-  output ks_cmd_t      ks,
+  output ks_post_t     ks,
   output logic         align_valid,
   input  logic         align_ready,
   output align_cmd_t   align
@@ -98,7 +99,7 @@ module ula_walker
     logic [15:0] offset;
     logic [18:0] length;
     logic [19:0] block_size;
-    logic [39:0] block_addr;
+    logic [39:6] block_addr;
     logic [15:0] next_slot;
     logic [7:0]  last_pos;
   } record_t;
@@ -453,7 +454,7 @@ module ula_walker
     parse_record.offset     = parse_offset;
     parse_record.length     = length_sum;
     parse_record.block_size = parse_size;
-    parse_record.block_addr = word[39:0];
+    parse_record.block_addr = word[39:6];
     parse_record.next_slot  = parse_slot_next;
     parse_record.last_pos   = parse_pos;
     case (parse_state)
@@ -592,8 +593,8 @@ module ula_walker
   logic    queue_head;
   logic    queue_tail;
   logic    queue_pop;
-  record_t head;
   /* verilator lint_off UNUSEDSIGNAL */
+  record_t head;
   record_t issue_record;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -832,13 +833,10 @@ module ula_walker
   align_kind_t  w_kind;
   logic [31:0]  w_count;
   logic [11:0]  w_blocks;
-  logic [71:0]  w_header;
+  logic [71:0]  w_data;
   logic [3:0]   w_header_length;
-  logic [15:0]  w_payload;
   logic [15:0]  w_offset;
   logic         w_cipher;
-  logic [39:0]  w_block_addr;
-  logic [19:0]  w_block_size;
   logic [15:0]  w_next_slot;
   logic [2:0]   w_frags;
   logic         commit;
@@ -891,13 +889,10 @@ module ula_walker
       w_kind          <= head.block ? ALIGN_OPEN : ALIGN_SUBPDU;
       w_count         <= c_fields.count;
       w_blocks        <= c_blocks;
-      w_header        <= c_header;
+      w_data          <= head.block ? {18'd0, head.block_size, head.block_addr} : c_header;
       w_header_length <= c_header_length;
-      w_payload       <= head.length[15:0];
       w_offset        <= head.offset;
       w_cipher        <= c_fields.cipher;
-      w_block_addr    <= head.block_addr;
-      w_block_size    <= head.block_size;
       w_next_slot     <= head.next_slot;
       w_frags         <= head.frags;
     end
@@ -916,19 +911,17 @@ module ula_walker
   end
 
   assign ks.key    = w_row[127:0];
-  assign ks.count  = w_count;
   assign ks.bearer = w_row[182:178];
+  assign ks.row    = w_bearer;
+  assign ks.count  = w_count;
   assign ks.blocks = w_blocks;
 
-  assign align.kind           = w_align_pending ? w_kind : ALIGN_CLOSE;
-  assign align.header         = w_header;
-  assign align.header_length  = w_header_length;
-  assign align.payload_length = w_payload;
-  assign align.cipher_offset  = w_offset;
-  assign align.cipher         = w_cipher;
-  assign align.failed         = !w_align_pending & w_close_failed;
-  assign align.block_addr     = w_block_addr;
-  assign align.block_size     = w_block_size;
+  // a close sends only its failed flag
+  assign align.kind          = w_align_pending ? w_kind : ALIGN_CLOSE;
+  assign align.data          = w_align_pending ? w_data : {71'd0, w_close_failed};
+  assign align.header_length = w_header_length;
+  assign align.cipher_offset = w_offset;
+  assign align.cipher        = w_cipher;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1030,6 +1023,7 @@ module ula_walker
   assign ctx_done    = ((port_state == PORT_READ) & !port_write)
                      | (port_state == PORT_WRITE) | (port_state == PORT_REFUSE);
   assign ctx_refused = (port_state == PORT_REFUSE);
+  assign ctx_commit  = port_commit;
   assign ctx_rdata   = ctx_mem_rdata;
 
   // context memory
