@@ -32,13 +32,20 @@ incremented context back and builds the subheader bytes. It then posts three
 commands: fragment reads to the gather reader, counter blocks to the
 keystream unit, and the subheader and lengths to the aligner. Each command
 stream passes through a 16-entry register FIFO, so the units run decoupled.
+A keystream command carries no key. It names one of the eight slots of a key
+store, which holds the key and ``BEARER`` of a context row for as long as any
+queued command uses them. A command of the same row shares the slot, and a
+register-port context commit stops every slot from being shared again. An
+aligner command carries the fields of its kind in one shared field.
 
 The gather reader splits each fragment into bursts that never cross a
 256-byte boundary, reserves input staging rows for each burst before its AR is
 issued, and writes the returned beats into those rows at their memory byte
-lanes. For each burst it pushes a placement record (first row, beat count,
-first and last valid lane, end of fragment, end of packet) to the aligner,
-because only the reader knows where a fragment's bytes sit.
+lanes. For each burst it pushes a placement record (beat count, first and
+last valid lane, end of packet) to the aligner, because only the reader knows
+where a fragment's bytes sit. Tags and rows are taken in order and the records
+arrive in the same order, so the aligner counts the tag and first row of each
+burst itself.
 
 The keystream unit runs ahead of the data. Its AES round units produce the
 128-NEA2 keystream blocks of each packet in order into the keystream FIFO.
@@ -76,8 +83,8 @@ Units
      - burst split, outstanding-read table with staging reservation, R capture, AR arbitration and register slices
      - input staging 2 x 256x128
    * - Keystream unit
-     - ``ula_keystream``, ``ula_aes_unit``
-     - counter-block dispatch, ``AES_UNITS`` round units, in-order FIFO write
+     - ``ula_key_store``, ``ula_keystream``, ``ula_aes_unit``
+     - key store of eight slots, counter-block dispatch, ``AES_UNITS`` round units, in-order FIFO write
      - keystream FIFO 2 x 128x64 two-port, side by side as 128 x 128 bits
    * - Aligner
      - ``ula_aligner``
@@ -146,9 +153,11 @@ Cell count
 The requirements estimated about 50,000 placed cells and the first plan
 about 60,000, of which two AES units were to take about 39,000 and other
 flops about 6,000. The block as built is larger, and its planned size
-is the measured one: about 77,000 cells at synthesis and 84,000 placed. The
-registers make the difference. The four 16-entry command FIFOs hold 6,664
-flops, and the walker's 32-word ring holding register 2,048. Two AES units
+is the measured one: about 69,000 cells at synthesis. The registers make the
+difference. The four 16-entry command FIFOs hold 3,448 flops, the key store
+beside them 1,161, and the walker's 32-word ring holding register 2,048.
+Release 1.0 carried each key and the fields of every aligner command kind in
+the FIFOs, which took 6,664 flops and 76,631 cells. Two AES units
 came to fewer cells than estimated. ``AES_UNITS`` stays at 2, because one unit
 ciphers 1.6 bytes a cycle and misses the throughput target. Sign-off's size
 check holds the synthesized netlist to at most 1.5 times a planned 100,000
@@ -160,24 +169,25 @@ cells.
    * - Part
      - Cells
    * - AES units (2)
-     - 14,851
+     - 14,828
    * - Command FIFOs (fragment, keystream, aligner, placement)
-     - 23,478
+     - 11,561
+   * - Key store
+     - 4,349
    * - Walker ring holding register, beyond two beats
-     - 6,936
+     - 6,361
    * - Rest of the block
-     - 32,124
+     - 31,695
    * - Total at synthesis, each unit kept whole
-     - 77,389
+     - 68,794
    * - Flat synthesis
-     - 76,631
-   * - Placed and routed (clock tree, repair and hold buffers added)
-     - 84,228
+     - 68,738
 
 The parts come from a synthesis of the same RTL in which every unit keeps
-its boundary (run S3 in ``runs/sizing.rst``). The holding register is counted
-as the walker's growth from a 4-word to the 32-word register. The flat and
-routed figures are those of run F3.
+its boundary (run S4 in ``runs/sizing.rst``). The holding register is counted
+as the walker's growth from a 4-word to the 32-word register. The placed and
+routed count of release 1.0 was 84,228 cells (run F3), and the layout has not
+been run on this RTL yet.
 
 Utilization
 ~~~~~~~~~~~

@@ -94,3 +94,57 @@ register costs 6,936 cells over the plan's two beats.
 The specification's cell count now states the measured size as the plan, so
 the earlier pending rows for the placed size and the planned size were
 removed.
+
+Cells by unit after the FIFO area recovery (S4)
+-----------------------------------------------
+
+The change of ``doc/area_recovery.rst`` was synthesized the same way as S3,
+with ``ula_key_store`` added to the kept modules, and again with
+``HOLD_WORDS`` set to 4 in a copy of the RTL:
+
+.. code-block:: text
+
+   17172 u_walker; 10,811 with HOLD_WORDS = 4
+   14828 u_keystream.g_unit[0..1] (the AES units)
+   11561 u_frag_fifo, u_ks_fifo, u_align_fifo, u_place_fifo (3,448 flops)
+    7983 u_aligner
+    4349 u_key_store (1,161 flops)
+    3536 u_keystream, less the AES units
+    3435 u_writer
+    2540 u_gather_reader
+    1938 u_reg_bank
+    1036 u_axi_read_port
+     380 u_reg_bridge
+      36 top and reset synchronizers
+   68794 total, 9,695.8 um2 (62,506 cells with HOLD_WORDS = 4)
+
+The flat netlist has 68,738 cells and 9,704.6 um2 of standard cells, against
+76,631 and 10,871.3 um2 for release 1.0. Its flops by FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Release 1.0 flops
+     - Flops
+   * - keystream commands (47 bits)
+     - 2,846
+     - 766
+   * - key store (eight slots of 145 bits)
+     - none
+     - 1,161
+   * - aligner commands (95 bits)
+     - 2,446
+     - 1,534
+   * - placement records (13 bits)
+     - 446
+     - 222
+   * - fragment commands (57 bits)
+     - 926
+     - 926
+
+The placement record also lost its fragment end flag, which the aligner never
+read, and carries the index of its last beat in 4 bits in place of the beat
+count in 5. The keystream unit lost its key and ``BEARER`` registers (133
+flops), and the aligner's command register and burst skid shrank by 57 and
+28 flops. In all, the flops fell from 16,743 to 14,410.
