@@ -343,7 +343,7 @@ KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 NETSIM_FILES = $(CHECK_NETLIST) -f $(CELL_MODELS) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v)
 SCAN_SHIFT_ARGS = $(shell awk '$$1 ~ /^[0-9]+$$/ { printf "+length%s=%s ", $$1, $$3 }' $(FLOW)/reports/scan_order.txt) \
   +flops=$(shell grep -c '^ *SDF' $(CHECK_NETLIST))
-OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins check-layers
+OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins check-layers check-key-store
 
 # the verdict line of a check's log; a run without one fails
 verdict = status=$$?; grep -E '^(PASS|FAIL) ' $(1) || echo "FAIL no verdict in $(1)"; grep '^miss ' $(1); \
@@ -381,6 +381,15 @@ check-clock check-area check-pins check-layers:
 	@mkdir -p $(CHECK_LOGS)
 	@CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(PNR_RUN) flow/$(subst -,_,$@).tcl \
 	  > $(CHECK_LOGS)/$(@:check-%=%).log 2>&1; $(call verdict,$(CHECK_LOGS)/$(@:check-%=%).log)
+
+# the key store alone, under traffic that fills it, with commits and core resets. It reads only
+# the RTL, so it needs no layout.
+KEY_STORE_FILES := rtl/ula_pkg.sv rtl/ula_key_store.sv tests/key_store_tb.sv
+
+check-key-store:
+	@mkdir -p $(CHECK_LOGS)
+	@$(SIM_RUN) --threads 1 $(KEY_STORE_FILES) --top key_store_tb \
+	  > $(CHECK_LOGS)/key_store.log 2>&1; $(call verdict,$(CHECK_LOGS)/key_store.log)
 
 # every check runs, and the target fails if any of them failed
 own-checks:
