@@ -193,3 +193,10 @@ name = "model_eea2_vector"
 patch = "tests/cases/faults/model_eea2_vector.patch"
 command = "make model-check"
 says = "FAIL eea2 set 3 length 310"
+
+# key store fault that the bench's six rows in flight never reach
+[[fault]]
+name = "key_store_slot_refilled"
+patch = "tests/cases/faults/key_store_slot_refilled.patch"
+command = "make check-key-store"
+says = "took slot 6, held by command"
