@@ -26,7 +26,7 @@ set top ula
 set site asap7sc7p5t
 set utilization 0.56
 set aspect 1.4
-set frozen_core {162.486 227.61}
+set frozen_core {157.356 220.32}
 set core_margin 1.08
 set staging_band 16.0
 set macro_halo 1.08

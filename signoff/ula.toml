@@ -68,16 +68,16 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "the asynchronous register-port reset enters only its own two-flop synchronizer"
 
-# outline fixed at RTL freeze: 56% utilization at 1.4:1 from the measured area
+# outline re-sized at 56% utilization and 1.4:1 from the netlist after the FIFO area recovery
 [[goal]]
 figure = "die_width_um"
-min = 164.6
-max = 164.7
+min = 159.5
+max = 159.6
 
 [[goal]]
 figure = "die_height_um"
-min = 229.7
-max = 229.8
+min = 222.4
+max = 222.5
 
 # area recovery: standard cells at least 10% below release 1.0's 12,805 um2
 [[goal]]
