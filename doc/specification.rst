@@ -152,16 +152,14 @@ Cell count
 
 The requirements estimated about 50,000 placed cells and the first plan
 about 60,000, of which two AES units were to take about 39,000 and other
-flops about 6,000. The block as built is larger, and its planned size
-is the measured one: about 69,000 cells at synthesis. The registers make the
-difference. The four 16-entry command FIFOs hold 3,448 flops, the key store
-beside them 1,161, and the walker's 32-word ring holding register 2,048.
-Release 1.0 carried each key and the fields of every aligner command kind in
-the FIFOs, which took 6,664 flops and 76,631 cells. Two AES units
-came to fewer cells than estimated. ``AES_UNITS`` stays at 2, because one unit
-ciphers 1.6 bytes a cycle and misses the throughput target. Sign-off's size
-check holds the synthesized netlist to at most 1.5 times a planned 100,000
-cells.
+flops about 6,000. The block as built is larger, and its planned size is the
+measured one: 68,738 cells at synthesis and 74,530 placed. The registers make
+the difference. The four 16-entry command FIFOs hold 3,448 flops, the key
+store beside them 1,161, and the walker's 32-word ring holding register
+2,048. Two AES units came to fewer cells than estimated. ``AES_UNITS`` stays
+at 2, because one unit ciphers 1.6 bytes a cycle and misses the throughput
+target. Sign-off's size check holds the synthesized netlist to at most 1.5
+times a planned 100,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -182,25 +180,74 @@ cells.
      - 68,794
    * - Flat synthesis
      - 68,738
+   * - Placed and routed (clock tree, repair and hold buffers added)
+     - 74,530
 
 The parts come from a synthesis of the same RTL in which every unit keeps
 its boundary (run S4 in ``runs/sizing.rst``). The holding register is counted
-as the walker's growth from a 4-word to the 32-word register. The placed and
-routed count of release 1.0 was 84,228 cells (run F3), and the layout has not
-been run on this RTL yet.
+as the walker's growth from a 4-word to the 32-word register. The flat and
+routed figures are those of run F8.
+
+Release 1.0 carried each key in the keystream commands and every aligner
+command kind's fields side by side, which took 6,664 flops in the FIFOs and
+76,631 cells at synthesis. The fields below were removed from the FIFOs.
+Flops are counted over the 16 entries, against the bits that synthesis kept
+in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Field removed
+     - Reason
+     - Flops
+   * - keystream commands
+     - key (128 bits) and ``BEARER`` (5), replaced by a slot index (3)
+     - the key store holds them per context row
+     - 2,080
+   * - aligner commands
+     - block address bits 39:4 (36) and block size (20), overlaid on the subheader bytes
+     - only OPEN uses them, and only SUBPDU uses the subheader bytes
+     - 896
+   * - aligner commands
+     - failed (1), overlaid on the subheader bytes
+     - only CLOSE uses it
+     - 16
+   * - placement records
+     - tag (4) and first row (9)
+     - the reader takes both in order, so the aligner counts them
+     - 208
+   * - placement records
+     - beat count (5), replaced by the last beat index (4)
+     - the aligner needs only the last index
+     - 16
+   * - placement records
+     - fragment end (1)
+     - never read
+     - 0 (removed by synthesis in release 1.0 too)
+   * - aligner commands
+     - payload length (16)
+     - never read
+     - 0 (removed by synthesis in release 1.0 too)
+
+The key store adds 1,161 flops. The keystream unit's key and ``BEARER``
+registers (133 flops) became a 3-bit slot, and the aligner sequencer's copy
+of the command shrank by 57 flops with the overlay. Registers at synthesis
+fell from 16,743 to 14,410.
 
 Utilization
 ~~~~~~~~~~~
 
-Utilization is counted where the outline is sized: the cells of the frozen
-netlist with their scan flops, the tap cells and the macros, over the core
-area. At 56% and 1.4:1 that gave the core of 162.486 x 227.61 um at RTL
-freeze, and the outline has been held since. The netlist after the
-post-freeze walker change fills 56.1% of it. The figures after placement and
-routing are reported beside this one: 57.2% after detailed placement (the
-placement check in continuous integration) and 58.0% after routing (run F3).
-They are denser, because repair, the clock tree and the hold buffers come
-after sizing, and they fall short of no target.
+Utilization is counted where the outline is sized: the cells of the netlist
+with their scan flops, the tap cells and the macros, over the core area. At
+56% and 1.4:1 the netlist after the FIFO area recovery gives a core of
+157.356 x 220.32 um, and the die is 159.516 x 222.48 um (35,489 um2). The
+floorplan derives that core from the netlist and keeps it in
+``frozen_core``, so later netlists are reported against it. Release 1.0's
+netlist had given 162.486 x 227.61 um. The figure after routing is reported
+beside this one: 57.5% (run F8). It is denser, because repair, the clock
+tree and the hold buffers come after sizing, and it falls short of no
+target.
 
 Pipeline and hazards
 --------------------
@@ -380,10 +427,12 @@ buffers are kept under 9% of standard-cell area at FF, and SLVT cells under
 25% of all cells.
 
 The schedule below gives each offset against the mean arrival at the
-core_clk registers. Achieved values and slacks are those of the release run.
-The run without the offset is N1 for input staging and R4 for the others
-(``runs/signoff-3.rst``). Slack without and with is in ps, setup at SS and
-hold at FF.
+core_clk registers. Achieved values are those of run F8 at the re-sized
+outline (``make check-clock``). The reasons were measured at the release 1.0
+outline, where the run without the offset is N1 for input staging and R4 for
+the others (``runs/signoff-3.rst``), and each offset was kept at the new
+outline because its path class still holds its slack (table below). Slack
+without and with is in ps, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -396,22 +445,22 @@ hold at FF.
    * - input staging banks 0 and 1 (``u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg``)
      - R capture into the banks: 111 hold buffers at their inputs without, none with. The read into the bank mux and XOR: setup +396 without, +448 with
      - -30 ps
-     - -34.0 and -32.3, -17.4 and -15.1
+     - -35.3 and -32.7, -16.5 and -18.0
      - read hold +193 to +183 ps, no buffer; 111 buffers saved
    * - context memory (``u_walker.u_context.u_clock_gate.u_icg``)
      - context write-back: 382 hold buffers at its inputs without, none with; setup +124 without, +152 with. Context read setup +342 without, +392 with
      - -30 ps
-     - -32.2, -15.0
+     - -32.9, -17.4
      - read hold +187 to +168 ps, no buffer; 382 buffers saved
    * - output staging banks 0 and 1 (``u_writer.g_bank[*].u_stage.u_clock_gate.u_icg``)
      - aligner into output staging: 131 hold buffers at their inputs without, none with; setup +162 without, +161 with. Read to the write port setup +387 without, +414 with
      - -30 ps
-     - -28.8 and -36.9, -12.0 and -17.6
+     - -32.2 and -33.3, -15.3 and -17.9
      - read hold +212 to +201 ps, no buffer; 131 buffers saved
    * - reg_clk tree (six buffers at its root)
-     - paths between the trees in shift mode: 401 hold buffers without (R3), 24 with
+     - paths between the trees in shift mode: 401 hold buffers without (R3), 24 with (14 at the re-sized outline)
      - equal to the core_clk mean
-     - -4.4, -6.3
+     - +4.5, -1.9
      - none; 377 buffers saved
 
 The offsets halve at FF because the tree's delay does. The memory path
@@ -500,6 +549,18 @@ Test
 
 Full scan with synchronous resets: seven balanced core_clk chains on
 ``scan_in[6:0]`` and ``scan_out[6:0]`` and one reg_clk chain on
-``scan_in[7]`` and ``scan_out[7]``, stitched by placement. No chain ends on a
-synchronizer's first stage. Macros are not scanned, and their enables are
-held off while ``scan_en`` is high.
+``scan_in[7]`` and ``scan_out[7]``. No chain ends on a synchronizer's first
+stage. Macros are not scanned, and their enables are held off while
+``scan_en`` is high.
+
+The chains are stitched twice. After global placement they are stitched by
+location, so that detailed placement and the tree see a scan path of the
+right length. After the tree is built they are ordered again along its
+leaves (``flow/scan_order.tcl``): each clock net's own registers come first,
+then its branches from the latest mean arrival to the earliest, and the
+registers of one leaf by nearest neighbour. A shift path then mostly stays
+within one leaf or steps to a leaf clocked no later, so it gains hold slack
+instead of needing buffers. The order is cut into equal chains, which go to
+the scan ports from west to east. In run F8 the chains change leaf 407 times
+where the stitch by location changed 7,224 times, and scan SI endpoints take
+16 hold buffers where release 1.0 took 1,409.

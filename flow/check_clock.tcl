@@ -4,17 +4,17 @@ set insertion_limit 350.0
 set skew_limit 80.0
 set offset_tolerance 15.0
 
-# rise arrival of core_clk at a clock pin in ps, late or nominal (midway between the early and late
-# derates); empty where core_clk does not arrive
-proc arrival {pin corner {kind nominal} {optional 0}} {
+# rise arrival of a clock (core_clk unless named) at a clock pin in ps, late or nominal (midway
+# between the early and late derates); empty where it does not arrive
+proc arrival {pin corner {kind nominal} {optional 0} {clock core_clk}} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return [expr {$kind eq "late" ? $late : ($early + $late) / 2.0}]
   }
   if {$optional && [regexp {\(\S+ \^\) r} $text]} {
     return ""
   }
-  error "no core_clk arrival at [get_full_name $pin] ($corner): $text"
+  error "no $clock arrival at [get_full_name $pin] ($corner): $text"
 }
 
 proc mean {values} {
@@ -119,6 +119,16 @@ proc measure {} {
       }
     }
   }
+
+  # the reg_clk tree, whose root chain aims at the core_clk register mean
+  set reg_pins [all_registers -clock reg_clk -edge_triggered -clock_pins]
+  if {![llength $reg_pins]} {
+    error "no reg_clk registers found"
+  }
+  foreach corner {slow fast} {
+    set reg_offset($corner) [expr {[mean [lmap pin $reg_pins { arrival $pin $corner nominal 0 reg_clk }]] - $register_mean($corner)}]
+  }
+  puts [format "offset %-60s intent %+5.1f  achieved SS %+6.1f  FF %+6.1f ps" "reg_clk registers" 0.0 $reg_offset(slow) $reg_offset(fast)]
 
   # skew over the registers that the schedule leaves alone
   set times {}
