@@ -176,3 +176,36 @@ found the cases below.
      - The specification's sizes section gives the planned and measured sizes with their breakdown, and defines utilization where it sizes the outline.
      - sign-off's size check; ``make check-area`` (``runs/signoff-3.rst``)
 
+
+Findings on the area recovery
+-----------------------------
+
+The change plan of the command FIFO area recovery (``doc/area_recovery.rst``)
+was reviewed before its RTL against the requirements and the specification.
+The cases worked were a context commit to a disabled row with commands of its
+old key queued, a commit while a descriptor waits in the walker's dispatch
+stage, a core reset with keystream commands queued and a block in flight,
+error stops with causes ``KIND``, ``LENGTH`` and an ``RRESP`` error with
+commands queued, ``COUNT`` wrap through the walker's bypass, and two bearers
+alternating on every subPDU of the small-packet run. Only the two findings
+below were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The plan checked for a free key slot when a descriptor was checked but took the slot when its keystream command was posted, a cycle or more later. With seven slots busy and one free, a descriptor of a new row posts and fills the free slot in the cycle that the next descriptor of another new row is checked, sees the slot free and is dispatched with no slot left for it. A commit that clears every slot's sharing flag while a descriptor waits for FIFO space left it the same way.
+     - moderate
+     - The slot is found and taken when the keystream command is posted, and the command waits in the dispatch stage while no slot is free or matching, exactly as it waits for a full FIFO. The wait always ends, because each queued command frees its slot when the keystream unit finishes it.
+     - ``make check-key-store`` (posts from up to 12 rows, full-store waits, commits during a wait, a core reset in mid-traffic); planted fault ``key_store_slot_refilled``. The locked testbench never has more than six rows in flight and reaches neither case.
+   * - A2
+     - The plan's size table left out each FIFO's 14 control flops and counted the aligner command and the placement record at 153 and 28 bits, where synthesis kept 152 and 27. A trial synthesis of the parts put the saving at about 1,116 um2 against the 1,087 um2 that the goal asks, a margin near 30 um2, and showed the key's new path through the store's eight-way select taking about 30 ps.
+     - minor
+     - The plan states the corrected table, the margin and the fallback for the key path. The aligner sequencer's copy of the command was shrunk with the overlay (57 flops).
+     - runs S4 (``runs/sizing.rst``: 9,704.6 um2 at synthesis) and F8 (cell area and the key path's slack, ``runs/area-1.1.rst``)
