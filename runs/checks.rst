@@ -50,7 +50,13 @@ kept.
    * - ``make check-layers``
      - an M8 stub added to ``axi_rd_arvalid``
      - 1 net above M7
+   * - ``make check-key-store``
+     - slot 6 always reads as free (planted fault ``key_store_slot_refilled``); separately, a command waiting at a commit no longer marks its slot unshared
+     - ``FAIL key store: command 30 took slot 6, held by command 26 of another key``; ``FAIL key store: command 90 took slot 4, held by command 85 of another key``
 
-One gap was seen: the global-placement grid check, which runs in the grid
+Two gaps were seen. The global-placement grid check, which runs in the grid
 checker's floorplan mode, does not notice missing M1 or M2 rails. Sign-off's
-grid check reads the finished grid.
+grid check reads the finished grid. The key store's unit testbench resets the
+store in mid-traffic, but no fault that misbehaves only across that reset was
+seen to fail: a users count left uncleared by reset is caught only in the
+first cycle, where it starts unknown.

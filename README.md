@@ -102,8 +102,9 @@ report, a review or a failing test. At the freeze the measured areas were
 8,438 um2 of macros. With scan flops and taps, 56% utilization at 1.4:1 gives
 a core of 162.486 x 227.61 um (36,983 um2) and a die of 164.646 x 229.77 um
 (die_area_um2 37,831). The die's width and height are held by goals in
-`signoff/ula.toml`, and the floorplan keeps that core for later netlists
-(`flow/settings.tcl`, `frozen_core`).
+`signoff/ula.toml`, and the floorplan keeps the core for later netlists
+(`flow/settings.tcl`, `frozen_core`). The outline has been re-sized once
+since, after the FIFO area recovery below.
 
 Changes after the freeze, each with its reason:
 
@@ -114,21 +115,38 @@ Changes after the freeze, each with its reason:
   could have produced a read burst that wraps to address 0. It added 26
   flops; synthesis gives 76,631 cells and 10,871 um2 (F6) against 76,136 and
   10,820 um2 at the freeze.
+- The command FIFOs carry less (`doc/area_recovery.rst`, reviewed as
+  `doc/design_review.rst` records). Keystream commands name one of eight
+  slots of a key store instead of carrying the 128-bit key, aligner commands
+  overlay the fields of their three kinds, and placement records leave out
+  the tag and first row, which the aligner now counts. The reason is the cell
+  count: the FIFOs held 6,664 flops and 23,478 of the 76,631 cells, mostly
+  data that the consumer already held or that one command kind never uses,
+  on a die that is cost-driven. Flops fall from 16,743 to 14,410, and
+  synthesis gives 68,738 cells and 9,704.6 um2 (S4) against 76,631 and
+  10,871.3 um2. Function, FIFO depths, rates and interfaces are unchanged,
+  and every testbench run gives release 1.0's figures (3,196 and 2,766 bytes
+  per 1,000 cycles).
+- The outline was re-sized from that netlist by the same rule, 56% at 1.4:1:
+  core 157.356 x 220.32 um, die 159.516 x 222.48 um (35,489 um2), against
+  162.486 x 227.61 um and 164.646 x 229.77 um (37,831 um2). The die goals in
+  `signoff/ula.toml` and `frozen_core` follow it.
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each prints a PASS or FAIL line
 with its figure and was seen to fail on a broken input.
 
-| Target | Check | Result (F6) |
+| Target | Check | Result (F8) |
 |---|---|---|
-| scan shift through every chain on the routed netlist | `make check-scan-shift` | 8 chains (2,380 x 5 and 2,379 x 2 on core_clk, 85 on reg_clk) shift exactly their length |
+| scan shift through every chain on the routed netlist | `make check-scan-shift` | 8 chains (2,047 x 3 and 2,046 x 4 on core_clk, 85 on reg_clk) shift exactly their length |
 | no control output unknown after reset (four-state netlist simulation) | `make check-reset-x` | 8 control outputs known from cycle 6 of reset on |
 | insertion, skew, offsets, port-register window | `make check-clock` | see the table above |
 | hold-buffer area, SLVT share, utilization, outline | `make check-area` | see the table above |
 | pin sides | `make check-pins` | 493 signal pins on their interface edges |
 | routing layers | `make check-layers` | highest signal layer M7 |
 | floorplan and scan targets at placement (CI) | `make check` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
+| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and a core reset | `make check-key-store` | 20,040 commands, 10,900 hits, 4,223 waits, 1,564 commits |
 
 ## Documents
 
