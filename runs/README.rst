@@ -210,3 +210,33 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``release-1.0.rst``, ``handoff.rst``
+   * - S4
+     - d75ab7c
+     - synthesis after the FIFO area recovery, units kept whole and flat
+     -
+     -
+     -
+     -
+     -
+     - 9,704.6 (flat)
+     - ``sizing.rst``, ``area-1.1.rst``
+   * - R6
+     - b968cfb
+     - routed and ECO at the re-sized outline, scan chains ordered along the tree (flow)
+     - +31.3
+     - 0
+     - +12.6
+     - 0
+     - 0 (router)
+     - 11,321.3
+     - ``area-1.1.rst``
+   * - F8
+     - b968cfb
+     - whole sign-off with ``--record`` on R6's database: SIGNOFF PASS, 29 passed
+     - +35.0
+     - 0
+     - +11.9 (both modes)
+     - 0
+     - 0
+     - 11,321
+     - ``area-1.1.rst``

@@ -11,7 +11,7 @@ SRAM macros.
 
 <img src="runs/layout.png" width="300" alt="routed layout">
 
-The routed layout of F6's database (`runs/layout.png`, made by `make picture` and reduced in
+The routed layout of F8's database (`runs/layout.png`, made by `make picture` and reduced in
 size; fill and the M8/M9 mesh hidden). Input staging is the west column,
 output staging the east column, the keystream FIFO centre-west, contexts and
 descriptors on the north edge.
@@ -25,44 +25,42 @@ the project's own checks pass. Items that are not met stand in
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 1066.67 MHz (0.9375 ns) | +34.8 ps (func); +162 ps at TT, +222 ps at FF | F6 |
-| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; reg_clk +1.50 ns, shift setup +4.49 ns | F6 |
-| hold at SS and FF, 8 ps uncertainty | 0 | +10.0 ps worst (FF), both modes | F6 |
-| AXI read / write port budgets | 375 ps / 470 ps each way | constrained as stated, met | F6 |
-| register port and `irq` | 2.0 ns each way | constrained as stated, met | F6 |
-| core_clk insertion at every sink, SS | at most 350 ps | 258.4 ps | F6, `check-clock` |
-| unscheduled skew | at most 80 ps | 25.3 ps | F6, `check-clock` |
-| scheduled offsets | within 15 ps of intent | five clock gates at -30 ps, achieved -28.8 to -36.9 ps (6.9 ps worst) | F6, `check-clock` |
-| AXI port registers against the mean | 30 ps at SS and FF | 9.8 ps (SS), 5.8 ps (FF) | F6, `check-clock` |
-| hold buffers at FF | under 9% of cell area | 1.17% (1,896 cells, 150 um2) | F6, `check-area` |
-| SLVT cells | at most 25% | 2.5% | F6, `check-area` |
-| utilization | 56% | 56% of the frozen netlist sizes the outline (56.1% after the walker change); 58.0% after routing | F6 |
-| outline | 1.4:1, at most 37,900 um2 | 164.646 x 229.77 um die, 37,831 um2 (1.3955), 162.486 x 227.61 um core (1.4008) | F6, `check-area` |
-| signal routing | M1 to M7 | M2 to M7, nothing above M7 | F6, `check-layers` |
-| static IR drop | 2% per rail | 0.59% (4.1 mV), estimate (macro power as stated) | F6 |
-| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | F6 (`test=workload`) |
-| small packets (40 to 80 bytes) | reported | 2,766 bytes per 1,000 cycles | F6 (`test=small`) |
-| size | about 50,000 placed cells (estimate); plan corrected to the measured size; synthesized at most 1.5 x 100,000 | 76,631 cells at synthesis, 84,228 placed, 12,805 um2 of cells | F6 (breakdown in the specification, `runs/sizing.rst`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (F6); 30 passed with `--release` (F7) | F6, F7 |
+| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 1066.67 MHz (0.9375 ns) | +35.0 ps (func); +157 ps at TT, +221 ps at FF | F8 |
+| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; reg_clk +1.50 ns, shift setup +4.51 ns | F8 |
+| hold at SS and FF, 8 ps uncertainty | 0 | +11.9 ps worst (FF), both modes | F8 |
+| AXI read / write port budgets | 375 ps / 470 ps each way | constrained as stated, met | F8 |
+| register port and `irq` | 2.0 ns each way | constrained as stated, met | F8 |
+| core_clk insertion at every sink, SS | at most 350 ps | 251.8 ps | F8, `check-clock` |
+| unscheduled skew | at most 80 ps | 26.2 ps | F8, `check-clock` |
+| scheduled offsets | within 15 ps of intent | five clock gates at -30 ps, achieved -32.2 to -35.3 ps (5.3 ps worst) | F8, `check-clock` |
+| AXI port registers against the mean | 30 ps at SS and FF | 11.1 ps (SS), 6.4 ps (FF) | F8, `check-clock` |
+| hold buffers at FF | under 9% of cell area | 0.39% (523 cells, 44 um2) | F8, `check-area` |
+| SLVT cells | at most 25% | 2.5% | F8, `check-area` |
+| utilization | 56% | 56% of the recovered netlist sizes the outline; 57.5% after routing | F8 |
+| outline | 1.4:1, at most 37,900 um2 | 159.516 x 222.48 um die, 35,489 um2 (1.3947), 157.356 x 220.32 um core (1.4001) | F8, `check-area` |
+| signal routing | M1 to M7 | M2 to M7, nothing above M7 | F8, `check-layers` |
+| static IR drop | 2% per rail | 0.60% (4.2 mV), estimate (macro power as stated) | F8 |
+| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | F8 (`test=workload`) |
+| small packets (40 to 80 bytes) | not below release 1.0's 2,766 | 2,766 bytes per 1,000 cycles | F8 (`test=small`) |
+| standard-cell area | at most 11,524 um2 routed and 9,784 um2 at synthesis (10% below release 1.0) | 11,321 um2 routed, 9,704.6 um2 at synthesis | F8, S4 |
+| size | about 50,000 placed cells (estimate); plan corrected to the measured size; synthesized at most 1.5 x 100,000 | 68,738 cells at synthesis, 74,530 placed | F8 (breakdown in the specification, `runs/sizing.rst`) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `record` written | F8 |
 
-F6 is the release run's `make signoff SIGNOFF_ARGS="-j 4"` from a fresh
-clone of commit 7986d2e with no build folder. Its `record` check compared
-the rebuilt figures with those that run F3 recorded in `runs/signoff.csv`
-(`make signoff SIGNOFF_ARGS="-j 4 --record"` on the routed database of
-commit 6e1e40f, record `runs/signoff-3.rst`), and every one was equal.
+F8 is `make signoff SIGNOFF_ARGS="-j 8 --record"` on commit b968cfb with
+the layout built from that commit (`runs/area-1.1.rst`). It wrote the
+figures to `runs/signoff.csv`, against which later runs' `record` check
+compares. Power is 72.8 mW in F8 (estimate, typical-only macro views).
 
 ## Release 1.0
 
-Release 1.0 is commit 7986d2e. Its release run started from a
-fresh clone with no build folder: `make signoff` (F6: SIGNOFF PASS, 30
-passed, lock and record included, own checks passed), then `signoff run
-signoff/ula.toml --release` (F7: SIGNOFF PASS, 30 passed, all 20 planted
-faults caught), then `make handoff` and `make handoff-check` (H2: every view
-built and read back within 0.7 ps of sign-off). Record:
-`runs/release-1.0.rst`, with the report and path excerpts
-`runs/release-1.0-report.json` and `runs/release-1.0-paths.txt`. Nothing is open. Timing paths through the SRAM macros are estimates,
-because the macros have a typical timing view only; power and IR drop are
-estimates for the same reason.
+Release 1.0 is commit 7986d2e, and `make signoff` on a clean checkout of it
+rebuilds 1.0: SIGNOFF PASS with 30 checks passed and every own check passing
+(run F6, `runs/release-1.0.rst`), setup +34.8 ps, hold +10.0 ps, 12,805 um2 of
+cells, 84,228 placed cells and a die of 164.646 x 229.77 um (37,831 um2).
+
+Timing paths through the SRAM macros are estimates, because the macros have
+a typical timing view only; power and IR drop are estimates for the same
+reason.
 
 Sign-off's timing is the flat timing, since the block is one level.
 
@@ -159,20 +157,28 @@ with its figure and was seen to fail on a broken input.
 
 ## Open items
 
-`tb/pending` holds the open items (it replaced `signoff/pending`, which release 1.0 left empty). Release 1.0 (F6) met every target of that release.
+`tb/pending` holds the open items, and it is empty: F8 met every target.
 
 Mutants that survive the testbench (28 of 30 and 20 of 20 control mutants
-caught in F6), each with its reason:
+caught in F8), each with its reason:
 
 - Output staging bank 1's enable stuck at 1 (`ula_writer.sv:195`) changes
   only `axi_wr_wdata` while `axi_wr_wvalid` is low, which the interface
   leaves undefined.
 - A walker parse-state bit stuck at 0 where the parser tests for its dead
-  state (`ula_walker.sv:443`) differs only in a state code the walker never
+  state (`ula_walker.sv:444`) differs only in a state code the walker never
   enters. `make proof-walker` proves it equivalent to the RTL: a miter of the
   two walkers in SymbiYosys, with the memory wrappers cut out and their read
   data shared, proved by k-induction of depth 8 (56 s at commit 1757dd9). The
   equivalence checker gave no answer on it (see `tools/README.rst`).
+
+A second draw of mutants (seed 2, made while the key store was written and
+not part of sign-off's run) left one mutant alive in new logic: slot 6 of the
+key store always read as free (`ula_key_store.sv`). The testbench never has
+more than six context rows in flight, so it never fills the store. The key
+store's own check catches it (planted fault `key_store_slot_refilled`), and a
+testbench run with ten rows in flight that also catches it was written for
+the testbench's keepers but is not in the testbench.
 
 Known weaknesses, found by unit benches, review or reasoning, that no target
 covers:
@@ -187,13 +193,18 @@ covers:
   plan's two beats, run S3). The interface holds `axi_rd_rready` high, so
   every ring beat in flight must have its words reserved, and eight four-beat
   fetches are in flight over the 256-cycle round trip.
-- Scan SI endpoints take three quarters of the hold buffers (1,409 of 1,896
-  in `make hold-classes` on F6's database), because the chains are stitched by location and not by clock leaf.
+- The key store's unit testbench resets the store in mid-traffic, but no
+  fault that misbehaves only across that reset was seen to fail
+  (`runs/checks.rst`).
+- The key reaches the AES units' first round key through the key store's
+  eight-way select, a path that release 1.0 did not have. It is not the
+  worst path (the AES key schedule loop class is at +47.0 ps in F8's
+  parasitics, `make path-classes`).
 - The power grid has M7 straps under the M9 straps, besides the M5/M6 straps
   and the M8/M9 mesh, because the grid generator would not join M6 to M8.
 - CI proves the placed netlist against the RTL; the routed netlist is proved
-  by sign-off's equiv and rtl checks, where 40 of 51,757 points rest on
-  random cycles (F6). CI's own constraint check reads the func SDC only; the early
+  by sign-off's equiv and rtl checks, where 32 of 44,748 points rest on
+  random cycles (F8). CI's own constraint check reads the func SDC only; the early
   sign-off reads both modes. CI's grid check at global placement does not see
   a missing M1 or M2 rail (sign-off's grid check does).
 - The hand-off Liberty leaves out exceptions with -through or -to, which
