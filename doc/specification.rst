@@ -464,10 +464,11 @@ without and with is in ps, setup at SS and hold at FF.
      - none; 377 buffers saved
 
 The offsets halve at FF because the tree's delay does. The memory path
-classes and loops stand as follows in the release run, each at its worst
-path (``make path-classes`` with sign-off's parasitics). That report is made
-by the router's timer, which reads setup up to 1 ps below sign-off's own (the
-ring slot counter at +34.0 ps, where sign-off gives +34.8 ps).
+classes and loops stand as follows in run F8, each at its worst path (``make
+path-classes`` with sign-off's parasitics). That report is made by the
+router's timer, which can read setup about 1 ps below sign-off's own. The
+block's worst setup path is not in a class: it runs from the input port
+``axi_wr_awready`` into the writer's AW count, at +35.0 ps in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -477,61 +478,61 @@ ring slot counter at +34.0 ps, where sign-off gives +34.8 ps).
      - Hold at FF (ps)
      - Offset
    * - input staging read into the bank mux and XOR
-     - +448.4
-     - +183.1
+     - +449.5
+     - +184.5
      - input staging -30, which the read gains
    * - R capture into input staging
-     - +280.0
-     - +23.7
+     - +175.1
+     - +25.9
      - input staging -30, for hold at the memory inputs
    * - aligner into output staging
-     - +161.3
-     - +24.3
+     - +195.5
+     - +25.3
      - output staging -30, for hold at the memory inputs
    * - output staging read to the write port
-     - +414.2
-     - +200.8
+     - +398.3
+     - +198.6
      - output staging -30, which the read gains
    * - keystream FIFO read
-     - +480.3
-     - +157.6
+     - +488.1
+     - +171.5
      - none: no path or hold buffer gains
    * - keystream FIFO write
-     - +361.2
-     - +27.4
-     - none: 1 hold buffer at its inputs
+     - +359.3
+     - +25.8
+     - none: 30 hold buffers at the lower half's inputs
    * - context read
-     - +391.8
-     - +168.4
+     - +385.6
+     - +158.8
      - context -30, which the read gains
    * - context write-back
-     - +152.2
-     - +24.0
+     - +129.9
+     - +24.2
      - context -30, for hold at the memory inputs
    * - descriptor read
-     - +445.2
-     - +202.2
+     - +507.4
+     - +189.9
      - none: no path or hold buffer gains
    * - descriptor write
-     - +122.6
-     - +27.5
+     - +124.1
+     - +30.0
      - none: no hold buffer at its inputs
    * - AES round loop
-     - +56.1
+     - +55.4
+     - +11.9
+     - none: a loop
+   * - AES key schedule loop, with the key from the key store
+     - +47.0
      - +13.5
      - none: a loop
-   * - AES key schedule loop
-     - +67.4
-     - +10.0
-     - none: a loop
    * - aligner fill-level loop
-     - +148.6
-     - +11.7
+     - +163.0
+     - +18.8
      - none: a loop
    * - walker ring slot counter
-     - +34.0
-     - +27.6
-     - none: a loop, and the block's worst setup path
+     - +117.9
+     - +29.0
+     - none: a loop
 
 Power grid
 ----------
