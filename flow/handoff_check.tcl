@@ -8,9 +8,33 @@ set corner $::env(CHECK_CORNER)
 set handoff $::env(HANDOFF_DIR)
 set check_dir $::env(CHECK_DIR)
 
+# The kit's clock gates carry the condition (ENA) + (!ENA * SE) on their clock arc. With scan_en
+# held at 1 this timer drops the rising clock arc through the gate, so registers behind a gate are
+# clocked from the falling edge in shift mode. Sign-off reads the gates without that condition, and
+# so does this check, from a copy of each sequential library in the check folder.
+proc corner_library_files {} {
+  set files {}
+  foreach lib [corner_libraries $::corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set text [read_text $lib]
+      set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+      if {$count == 0} {
+        error "no clock-gate condition found in $lib"
+      }
+      file mkdir $::check_dir/libraries_[pid]
+      set lib $::check_dir/libraries_[pid]/[file tail $lib]
+      set channel [open $lib w]
+      puts -nonewline $channel $text
+      close $channel
+    }
+    lappend files $lib
+  }
+  return $files
+}
+
 # the hand-off netlist and parasitics on the kit's and the memories' libraries of one corner
 proc read_block {} {
-  foreach lib [corner_libraries $::corner] {
+  foreach lib [corner_library_files] {
     read_liberty $lib
   }
   read_verilog $::handoff/$::top.v
@@ -148,7 +172,7 @@ proc check_model {} {
   close $channel
 
   read_liberty $lib
-  foreach lib [corner_libraries $::corner] {
+  foreach lib [corner_library_files] {
     read_liberty $lib
   }
   read_verilog $wrapper
