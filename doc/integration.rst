@@ -47,7 +47,16 @@ Read the constraints after the netlist and the parasitics of one corner, and
 propagate every clock: the budgets count from the clock arrival at a named
 register, which sits within 0.2 ps of the mean arrival at every corner. In
 fresh OpenSTA sessions the views reproduce sign-off's worst setup and hold
-slack within 0.7 ps in both modes at SS, TT and FF.
+slack within 1 ps in both modes at SS, TT and FF (release run H3).
+
+Read the kit's sequential libraries with the condition ``(ENA) + (!ENA *
+SE)`` removed from the clock arcs of the clock gates (``ICG*`` cells), as
+sign-off and ``flow/handoff_check.tcl`` do. With the condition in place and
+``scan_en`` held at 1, OpenSTA drops the rising clock arc through each gate,
+so in shift mode the registers behind a gate, the AES units' among them, are
+clocked from the falling edge of scan_clk. Their scan paths are then timed
+against the wrong edge, and the worst shift hold slack reads 4.9 ps high at
+SS.
 
 The timing models leave out the clock-to-clock exceptions (``-to``) that
 bound the crossings inside the block, which no port arc depends on. They also

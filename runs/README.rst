@@ -240,3 +240,43 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      - 0
      - 11,321
      - ``area-1.1.rst``
+   * - F9
+     - 10b7c96
+     - release run, ``make signoff`` from a fresh clone with no build folder: SIGNOFF PASS, 30 passed, ``lock`` and ``record`` passed
+     - +35.0
+     - 0
+     - +11.9 (both modes)
+     - 0
+     - 0
+     - 11,321
+     - ``release-1.1.rst``
+   * - F10
+     - 10b7c96
+     - release run, ``signoff run --release`` on F9's clone: SIGNOFF PASS, 30 passed, 21 of 21 planted faults caught
+     - +35.0
+     - 0
+     - +11.9 (both modes)
+     - 0
+     - 0
+     - 11,321
+     - ``release-1.1.rst``
+   * - H3
+     - 10b7c96
+     - release run, ``make handoff``, ``make handoff-check``: shift hold of the views 4.9 ps (SS) and 3.6 ps (TT) above sign-off, the rest passed
+     - +35.2 (views)
+     - 0
+     - +28.0 func, +32.9 shift at SS (views)
+     -
+     -
+     -
+     - ``release-1.1.rst``, ``handoff.rst``
+   * - H3b
+     - b34dbc3
+     - ``make handoff-check`` on H3's views, clock gates read as sign-off reads them
+     - +35.2 (views)
+     - 0
+     - +11.9 (views, both modes)
+     -
+     -
+     -
+     - ``release-1.1.rst``, ``handoff.rst``

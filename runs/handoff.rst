@@ -262,8 +262,9 @@ Checks seen to fail
 Open items
 ----------
 
-- The check reads the kit's Liberty, not sign-off's copy, so shift hold
-  differs by up to 0.7 ps (within the 1 ps asked).
+- Up to release 1.0 the check read the kit's Liberty as it stands, and shift
+  hold differed from sign-off by up to 0.7 ps. That difference had the cause
+  found in release 1.1's run below and is gone with its fix.
 - The Liberty models leave out the exceptions listed above; the reset inputs
   must be budgeted from flat figures.
 
@@ -280,3 +281,57 @@ within 0.7 ps of sign-off in both modes at SS, TT and FF, the models at most
 supply mesh as in the DEF. The model figures of input setup and clock to
 output were taken in the first reading on the router's SPEF and were not
 compared again item by item.
+
+Release 1.1
+-----------
+
+The release run of 10b7c96 (H3, ``release-1.1.rst``) built the views in
+3 min 19 s from F10's clone. Its check passed every item but two:
+
+.. code-block:: text
+
+   FAIL hand-off timing shift SS: setup 4505.2 ps (sign-off 4505.1, +0.1), hold 32.9 ps (sign-off 28.0, +4.9)
+   FAIL hand-off timing shift TT: setup 4654.1 ps (sign-off 4654.4, -0.3), hold 20.1 ps (sign-off 16.5, +3.6)
+
+Sign-off's worst shift hold path at SS runs from the AES state register
+``u_keystream.g_unit[1].u_aes.state[32]`` into the scan input of
+``state[48]``, which follows it on its chain since the chains are ordered
+along the clock tree. The views' timer found no path there, and it showed
+only a falling-edge arrival of scan_clk at those registers. The kit's clock
+gates carry the condition ``(ENA) + (!ENA * SE)`` on their clock arc, and
+with ``scan_en`` held at 1 the timer drops the rising arc through the gate.
+Sign-off reads a copy of the sequential libraries without that condition. In
+a session with the condition removed, the views gave the same path at
+27.96 ps, equal to sign-off. In release 1.0 the same cause gave the 0.7 ps
+differences, because the scan inputs of the AES registers were then buffered
+and no such path was the worst.
+
+``flow/handoff_check.tcl`` now reads the sequential libraries from a copy in
+its check folder with that condition removed, and fails if a library holds no
+such condition. ``doc/integration.rst`` tells the integrator to read them the
+same way. H3b is ``make handoff-check`` of commit b34dbc3 on H3's views and
+F10's reports:
+
+.. code-block:: text
+
+   PASS hand-off timing func SS: setup 35.2 ps (sign-off 35.0, +0.2), hold 28.0 ps (sign-off 28.0, -0.0)
+   PASS hand-off timing func TT: setup 157.2 ps (sign-off 157.4, -0.2), hold 16.5 ps (sign-off 16.5, +0.0)
+   PASS hand-off timing func FF: setup 220.9 ps (sign-off 221.0, -0.1), hold 11.9 ps (sign-off 11.9, +0.0)
+   PASS hand-off timing shift SS: setup 4505.2 ps (sign-off 4505.1, +0.1), hold 28.0 ps (sign-off 28.0, -0.0)
+   PASS hand-off timing shift TT: setup 4654.1 ps (sign-off 4654.4, -0.3), hold 16.5 ps (sign-off 16.5, +0.0)
+   PASS hand-off timing shift FF: setup 4733.9 ps (sign-off 4733.1, +0.8), hold 11.9 ps (sign-off 11.9, +0.0)
+   PASS hand-off ports SS: flat slack at every port in build/handoff_check/ports_SS.tsv
+   PASS hand-off model SS: 972 port figures, model at most 0.1 ps optimistic and 17.0 ps pessimistic, 2 under set_max_delay
+   PASS hand-off ports TT: flat slack at every port in build/handoff_check/ports_TT.tsv
+   PASS hand-off model TT: 972 port figures, model at most 0.1 ps optimistic and 11.7 ps pessimistic, 2 under set_max_delay
+   PASS hand-off ports FF: flat slack at every port in build/handoff_check/ports_FF.tsv
+   PASS hand-off model FF: 972 port figures, model at most 0.1 ps optimistic and 8.6 ps pessimistic, 2 under set_max_delay
+   PASS hand-off abstract pins: 493 signal pins (E M4 201, N M5 80, S M5 17, W M4 195), names, directions, edges, layers and shapes as in the DEF
+   PASS hand-off abstract obstructions: obstruction rectangles M1 23 M2 318 M3 3568 M4 3415 M5 3623 M6 3843 M7 1206, every shape of the layout on M1 to M7 under an obstruction or a pin
+   PASS hand-off abstract supply: VDD M8 20 M9 14, VSS M8 21 M9 15, the same stripes as the DEF's mesh and supply pins
+
+The reference pins of the hand-off SDCs in H3 are
+``u_walker.hold_word[20][28]$_DFFE_PP_/CLK`` for core_clk (-0.06, +0.06 and
+-0.04 ps from the mean at SS, TT and FF), ``u_reg_bridge.reg_rdata[11]$_DFFE_PP_/CLK``
+for reg_clk (+0.00, -0.01, +0.00 ps) and ``u_walker.hold_word[31][28]$_DFFE_PP_/CLK``
+for scan_clk (-0.06, +0.07, +0.00 ps).

@@ -51,6 +51,42 @@ the layout built from that commit (`runs/area-1.1.rst`). It wrote the
 figures to `runs/signoff.csv`, against which later runs' `record` check
 compares. Power is 72.8 mW in F8 (estimate, typical-only macro views).
 
+## Release 1.1
+
+Release 1.1 is commit b34dbc3. It takes the standard-cell area 11.6% below
+release 1.0 without a change of function, FIFO depth, rate or interface:
+
+- Keystream commands name one of eight slots of a key store in place of the
+  128-bit key, aligner commands overlay the fields of their three kinds, and
+  placement records leave out the tag and first row, which the aligner
+  counts (`doc/area_recovery.rst`, the specification's cell count).
+- The scan chains are ordered along the clock tree's leaves after the tree is
+  built, which took the hold buffers from 1,896 to 523.
+- The outline was re-sized from the new netlist at 56% and 1.4:1.
+
+| Figure | Release 1.0 (F6) | Release 1.1 (F9) |
+|---|---|---|
+| cells at synthesis, standard-cell area at synthesis | 76,631, 10,871 um2 | 68,738, 9,705 um2 (S4) |
+| standard-cell area routed, placed cells | 12,805 um2, 84,228 | 11,321 um2, 74,530 |
+| die | 164.646 x 229.77 um, 37,831 um2 | 159.516 x 222.48 um, 35,489 um2 |
+| hold buffers | 1,896 (1.17%) | 523 (0.39%) |
+| setup at SS, hold at FF | +34.8 ps, +10.0 ps | +35.0 ps, +11.9 ps |
+| power (estimate) | 76.1 mW | 72.8 mW |
+| throughput, small packets (bytes per 1,000 cycles) | 3,196, 2,766 | 3,196, 2,766 |
+
+The release run started from a fresh clone of commit 10b7c96 with no build
+folder; b34dbc3 differs from it only in the hand-off check
+(`flow/handoff_check.tcl`). `make signoff` (F9: SIGNOFF PASS, 30 passed,
+lock, goals and record included, own checks passed), then `signoff run
+signoff/ula.toml --release` (F10: SIGNOFF PASS, 30 passed, all 21 planted
+faults caught), then `make handoff` and `make handoff-check` (H3). H3's check
+found the views' shift-mode hold 4.9 ps above sign-off's at SS, from the way
+the timer reads the kit's clock gates under `scan_en`. The check of b34dbc3
+reads them as sign-off does, and on H3's views it passed every item (H3b).
+Record: `runs/release-1.1.rst`, with the report and path excerpts
+`runs/release-1.1-report.json` and `runs/release-1.1-paths.txt`, and
+`runs/area-1.1.rst`.
+
 ## Release 1.0
 
 Release 1.0 is commit 7986d2e, and `make signoff` on a clean checkout of it
