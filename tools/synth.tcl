@@ -29,10 +29,12 @@ set barred {*x1p*_ASAP7* *xp*_ASAP7*}
 # flops without a scan twin (DFFHQx4 and DFFLQx4 have Q, the set-reset flop and latches have none),
 # and the scan flops themselves, which the flow swaps in after the floorplan
 lappend barred DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF*
-# SLVT only where it pays most: inverters, buffers, NAND/NOR and XOR gates and the muxes of the byte network
+# SLVT only for the cell kinds that the speed grade's settings name
+source $env(GRADE_SETTINGS)
+set slvt_pattern "^([join $synth_slvt_kinds |])"
 foreach cell [get_lib_cells *_ASAP7_75t_SL] {
   set name [get_name $cell]
-  if {![regexp {^(INVx|BUFx|NAND2x|NOR2x|XOR2x|XNOR2x|AO22x|AOI22x)} $name]} {
+  if {![regexp $slvt_pattern $name]} {
     lappend barred $name
   }
 }
