@@ -1,6 +1,19 @@
 include tools/tools.mk
 
-FLOW ?= build/flow
+# the speed grade, 1066 (configuration ula) or 1200 (ula_1200): each has its own settings file,
+# build folder and sign-off configuration
+GRADE ?= 1066
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+CONFIG := $(if $(filter 1066,$(GRADE)),ula,ula_$(GRADE))
+GRADE_SUFFIX := $(if $(filter 1066,$(GRADE)),,_$(GRADE))
+CORE_CLK_PERIOD := $(shell awk '$$1 == "set" && $$2 == "core_period" { print $$3 }' $(GRADE_SETTINGS) 2>/dev/null)
+ifeq ($(CORE_CLK_PERIOD),)
+$(error $(GRADE_SETTINGS) sets no core_period)
+endif
+export GRADE_SETTINGS CORE_CLK_PERIOD
+SETTINGS := $(SETTINGS) $(GRADE_SETTINGS)
+
+FLOW ?= build/flow$(GRADE_SUFFIX)
 TOP ?= ula
 AES_UNITS ?= 2
 RTL_FILES ?= rtl/ula_pkg.sv $(filter-out rtl/ula_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -8,10 +21,11 @@ KEEP_MODULES ?= ula_aligner ula_keystream
 MACROS := fakeram_256x128 fakeregfile_128x64 fakeram7_64x256 fakeram_256x64
 FUNC_SDC := constraints/ula_func.sdc
 SHIFT_SDC := constraints/ula_shift.sdc
-SIGNOFF_CONFIG ?= signoff/ula.toml
+SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
+GRADES := 1066 1200
 
-# the functional ECO of release 1.2: the patched copy, its synthesis and the ECO database, defined
-# here so that every rule below, make signoff's among them, sees them
+# a functional ECO on a routed database: the patches in eco/ apply to a copy, whose synthesis is the
+# reference; defined here so that every rule below sees them
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -23,7 +37,6 @@ POLL_DB := $(ECO_DIR)/poll.odb
 POLL_DEF := $(ECO_DIR)/poll.def
 POLL_GDS := $(ECO_DIR)/poll.gds
 POLL_SPEF := $(ECO_DIR)/poll.spef
-POLL_CONFIG := signoff/ula_poll.toml
 
 NETLIST := $(FLOW)/synth.v
 PLACED_DEF := $(FLOW)/ula_placed.def
@@ -33,12 +46,12 @@ EQUIV_NETLIST := $(FLOW)/equiv/$(TOP).v
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 FINAL_DEF := $(FLOW)/eco.def
 FINAL_GDS := $(FLOW)/eco.gds
-HANDOFF ?= build/handoff
+HANDOFF ?= build/handoff$(GRADE_SUFFIX)
 VIEW_SDC := $(FLOW)/views.sdc
-# the hand-off views come from the ECO database of release 1.2; HANDOFF_FLOW=build/flow HANDOFF_STAGE=eco
-# gives release 1.1's
-HANDOFF_FLOW ?= build/eco
-HANDOFF_STAGE ?= poll
+# the hand-off views come from the grade's final database; HANDOFF_FLOW=build/eco HANDOFF_STAGE=poll
+# gives those of a functional ECO's database
+HANDOFF_FLOW ?= $(FLOW)
+HANDOFF_STAGE ?= eco
 HANDOFF_DB = $(HANDOFF_FLOW)/$(HANDOFF_STAGE).odb
 HANDOFF_DEF = $(HANDOFF_FLOW)/$(HANDOFF_STAGE).def
 HANDOFF_GDS = $(HANDOFF_FLOW)/$(HANDOFF_STAGE).gds
@@ -61,7 +74,7 @@ export EQUIV_CLOCKS := core_clk reg_clk
 export EQUIV_CONSTANTS := scan_en=0
 export EQUIV_REMOVED_PORTS := scan_out
 
-.PHONY: ci-poll model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes proof-walker check-placement plant-fault \
+.PHONY: ci-signoff-1200 model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes proof-walker check-placement plant-fault \
   clean FORCE
 .SECONDARY:
 
@@ -85,7 +98,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.md5: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(TOP) $(AES_UNITS) $(KEEP_MODULES) $(MACROS))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(GRADE_SETTINGS),$(TOP) $(AES_UNITS) $(KEEP_MODULES) $(MACROS) $(CORE_CLK_PERIOD))
 
 $(NETLIST): $(STAMPS)/synth.md5
 	@mkdir -p $(LOGS)
@@ -93,55 +106,55 @@ $(NETLIST): $(STAMPS)/synth.md5
 	@cat $(FLOW)/reports/synth_area.txt
 
 $(STAMPS)/floorplan.md5: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/pdn.md5: $(FLOW)/floorplan.odb FORCE
-	$(call stamp,$(FLOW)/floorplan.odb flow/pdn.tcl flow/settings.tcl)
+	$(call stamp,$(FLOW)/floorplan.odb flow/pdn.tcl $(SETTINGS))
 
 $(STAMPS)/scan_swap.md5: $(FLOW)/pdn.odb FORCE
-	$(call stamp,$(FLOW)/pdn.odb flow/scan_swap.tcl flow/settings.tcl)
+	$(call stamp,$(FLOW)/pdn.odb flow/scan_swap.tcl $(SETTINGS))
 
 $(STAMPS)/global_place.md5: $(FLOW)/scan_swap.odb FORCE
-	$(call stamp,$(FLOW)/scan_swap.odb flow/global_place.tcl flow/checks.tcl flow/settings.tcl $(FUNC_SDC))
+	$(call stamp,$(FLOW)/scan_swap.odb flow/global_place.tcl flow/checks.tcl $(SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/scan_stitch.md5: $(FLOW)/global_place.odb FORCE
-	$(call stamp,$(FLOW)/global_place.odb flow/scan_stitch.tcl flow/settings.tcl)
+	$(call stamp,$(FLOW)/global_place.odb flow/scan_stitch.tcl $(SETTINGS))
 
 $(STAMPS)/detail_place.md5: $(FLOW)/scan_stitch.odb FORCE
-	$(call stamp,$(FLOW)/scan_stitch.odb flow/detail_place.tcl flow/settings.tcl $(FUNC_SDC))
+	$(call stamp,$(FLOW)/scan_stitch.odb flow/detail_place.tcl $(SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/cts.md5: $(FLOW)/detail_place.odb FORCE
-	$(call stamp,$(FLOW)/detail_place.odb flow/cts.tcl flow/clock_schedule.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC),$(PNR_CTS_OPTIONS))
+	$(call stamp,$(FLOW)/detail_place.odb flow/cts.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC),$(PNR_CTS_OPTIONS))
 
 $(STAMPS)/scan_order.md5: $(FLOW)/cts.odb FORCE
-	$(call stamp,$(FLOW)/cts.odb flow/scan_order.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC),$(PNR_PORT_REPAIR_OPTIONS))
+	$(call stamp,$(FLOW)/cts.odb flow/scan_order.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC),$(PNR_PORT_REPAIR_OPTIONS))
 
 $(STAMPS)/shift_hold.md5: $(FLOW)/scan_order.odb FORCE
-	$(call stamp,$(FLOW)/scan_order.odb flow/shift_hold.tcl flow/reports.tcl flow/settings.tcl $(SHIFT_SDC))
+	$(call stamp,$(FLOW)/scan_order.odb flow/shift_hold.tcl flow/reports.tcl $(SETTINGS) $(SHIFT_SDC))
 
 $(STAMPS)/route.md5: $(FLOW)/shift_hold.odb FORCE
-	$(call stamp,$(FLOW)/shift_hold.odb flow/route.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC))
+	$(call stamp,$(FLOW)/shift_hold.odb flow/route.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/eco_func.md5: $(FLOW)/final.odb FORCE
-	$(call stamp,$(FLOW)/final.odb flow/eco.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC))
+	$(call stamp,$(FLOW)/final.odb flow/eco.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC))
 
 $(STAMPS)/eco.md5: $(FLOW)/eco_func.odb FORCE
-	$(call stamp,$(FLOW)/eco_func.odb flow/eco.tcl flow/reports.tcl flow/settings.tcl $(SHIFT_SDC))
+	$(call stamp,$(FLOW)/eco_func.odb flow/eco.tcl flow/reports.tcl $(SETTINGS) $(SHIFT_SDC))
 
 $(STAMPS)/eco_check_%.md5: $(FLOW)/eco.odb FORCE
-	$(call stamp,$(FLOW)/eco.odb flow/mode_report.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(FLOW)/eco.odb flow/mode_report.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(STAMPS)/gds.md5: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) flow/def_to_gds.py,$(KIT_LEFS) $(KIT_GDS))
 
 $(STAMPS)/picture.md5: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) flow/picture.tcl flow/settings.tcl)
+	$(call stamp,$(FINAL_DEF) flow/picture.tcl $(SETTINGS))
 
 $(HANDOFF_STAMPS)/views_%.md5: $(HANDOFF_DB) $(VIEW_SDC) $(HANDOFF)/$(TOP)_%.spef FORCE
-	$(call stamp,$(HANDOFF_DB) $(VIEW_SDC) $(HANDOFF)/$(TOP)_$*.spef flow/views.tcl flow/settings.tcl)
+	$(call stamp,$(HANDOFF_DB) $(VIEW_SDC) $(HANDOFF)/$(TOP)_$*.spef flow/views.tcl $(SETTINGS))
 
 $(HANDOFF_STAMPS)/abstract.md5: $(HANDOFF_DB) FORCE
-	$(call stamp,$(HANDOFF_DB) flow/abstract.tcl flow/settings.tcl)
+	$(call stamp,$(HANDOFF_DB) flow/abstract.tcl $(SETTINGS))
 
 $(FLOW)/%.odb: $(STAMPS)/%.md5
 	@mkdir -p $(LOGS)
@@ -201,7 +214,7 @@ $(VIEW_SDC): $(FUNC_SDC)
 HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
 
 $(HANDOFF_STAMPS)/handoff_spef.md5: $(HANDOFF_DEF) FORCE
-	$(call stamp,$(HANDOFF_DEF) flow/handoff_spef.tcl flow/settings.tcl)
+	$(call stamp,$(HANDOFF_DEF) flow/handoff_spef.tcl $(SETTINGS))
 
 $(HANDOFF_SPEFS) &: $(HANDOFF_STAMPS)/handoff_spef.md5
 	@mkdir -p $(HANDOFF)/logs
@@ -228,7 +241,7 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 # without sign-off's port procedures
 $(HANDOFF_STAMPS)/handoff_sdc_%.md5: $(HANDOFF_DB) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) FORCE
 	$(call stamp,$(HANDOFF_DB) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) constraints/$(TOP)_$*.sdc \
-	  flow/handoff_sdc.tcl flow/reports.tcl flow/settings.tcl)
+	  flow/handoff_sdc.tcl flow/reports.tcl $(SETTINGS))
 
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.md5
 	@mkdir -p $(@D)/logs
@@ -238,8 +251,8 @@ $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.md5
 # the hand-off views read back as the chip would read them: flat timing in each mode and corner
 # against sign-off's report, the timing model against flat timing at the ports, and the abstract
 # against the routed DEF. Like the own checks, they have no prerequisites, so that no stage reruns.
-HANDOFF_CHECK ?= build/handoff_check
-SIGNOFF_TIMING ?= build/signoff/$(TOP)_poll/timing
+HANDOFF_CHECK ?= build/handoff_check$(GRADE_SUFFIX)
+SIGNOFF_TIMING ?= build/signoff/$(CONFIG)/timing
 STA_RUN = sta -no_init -no_splash -threads $(THREADS) -exit
 HANDOFF_TIMING_CHECKS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),handoff-timing-$(mode)-$(corner)))
 HANDOFF_MODEL_CHECKS := $(foreach corner,$(VIEW_CORNERS),handoff-model-$(corner))
@@ -267,12 +280,15 @@ handoff-abstract:
 	@klayout -zz -r flow/handoff_abstract.py -rd abstract=$(HANDOFF)/$(TOP).lef -rd design=$(HANDOFF_DEF) -rd lefs="$(KIT_LEFS)" \
 	  > $(HANDOFF_CHECK)/abstract.log 2>&1; $(call verdict,$(HANDOFF_CHECK)/abstract.log)
 
-# the views of release 1.1's database beside release 1.2's: outline and pins must be equal, and the
-# timing models are compared arc by arc
-HANDOFF_BASE ?= build/handoff_base
+# release 1.2's views, built at its commit in a worktree of their own, beside this grade's: outline
+# and pins must be equal, and the timing models are compared arc by arc
+RELEASE_1_2 := 17a8ee0
+RELEASE_1_2_TREE ?= build/release-1.2
 handoff-compare: handoff
-	@$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_BASE) HANDOFF_FLOW=build/flow HANDOFF_STAGE=eco
-	python3 flow/compare_views.py --before $(HANDOFF_BASE) --after $(HANDOFF) > $(HANDOFF)/compare.log 2>&1; \
+	@test -d $(RELEASE_1_2_TREE) || git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) handoff > $(HANDOFF)/release-1.2.log 2>&1 \
+	  || { tail -5 $(HANDOFF)/release-1.2.log; exit 1; }
+	python3 flow/compare_views.py --before $(RELEASE_1_2_TREE)/build/handoff --after $(HANDOFF) > $(HANDOFF)/compare.log 2>&1; \
 	  status=$$?; cat $(HANDOFF)/compare.log; exit $$status
 
 # every check runs, and the target fails if any of them failed
@@ -284,25 +300,24 @@ handoff-check: handoff
 	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "hand-off checks: all passed"
 
-# every result from the RTL to the final GDS and the ECO's, then sign-off and the own checks on each
-# layout; each configuration must name this flow's files, or sign-off would judge another layout
-signoff: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(ECO_NETLIST) $(POLL_DEF) $(POLL_GDS)
+# every result from the RTL to the final GDS in each grade, then sign-off and the own checks on each
+# layout; each configuration must name its grade's files, or sign-off would judge another layout
+.PHONY: signoff-grade
+signoff:
+	@rm -f build/signoff.failed
+	@for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || echo "grade $$grade" >> build/signoff.failed; \
+	done
+	@if [ -e build/signoff.failed ]; then echo "signoff: failed:"; cat build/signoff.failed; exit 1; fi
+	@echo "signoff: every grade passed"
+
+signoff-grade: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@grep -q '"$(FINAL_DEF)"' $(SIGNOFF_CONFIG) && grep -q '"$(FINAL_GDS)"' $(SIGNOFF_CONFIG) \
 	  || { echo "signoff: $(SIGNOFF_CONFIG) does not name $(FINAL_DEF) and $(FINAL_GDS)"; exit 1; }
-	@grep -q '"$(POLL_DEF)"' $(POLL_CONFIG) && grep -q '"$(POLL_GDS)"' $(POLL_CONFIG) \
-	  || { echo "signoff: $(POLL_CONFIG) does not name $(POLL_DEF) and $(POLL_GDS)"; exit 1; }
 	@rm -f $(FLOW)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo $(SIGNOFF_CONFIG) >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory own-checks CHECK_DB=$(FLOW)/eco.odb CHECK_SPEF=$(FLOW)/eco.spef \
-	  || echo "own checks of $(FLOW)/eco.odb" >> $(FLOW)/signoff.failed
-	signoff run $(POLL_CONFIG) $(SIGNOFF_ARGS) || echo $(POLL_CONFIG) >> $(FLOW)/signoff.failed
-	$(MAKE) --no-print-directory own-checks-poll || echo "own checks of $(POLL_DB)" >> $(FLOW)/signoff.failed
+	$(MAKE) --no-print-directory own-checks || echo "own checks of $(FLOW)/eco.odb" >> $(FLOW)/signoff.failed
 	@if [ -e $(FLOW)/signoff.failed ]; then echo "signoff: failed:"; cat $(FLOW)/signoff.failed; exit 1; fi
-
-# the own checks on the ECO database, in a folder of their own
-own-checks-poll:
-	@$(MAKE) --no-print-directory own-checks CHECK_DB=$(POLL_DB) CHECK_SPEF=$(POLL_SPEF) CHECKS=build/checks_poll \
-	  SCAN_REPORT=$(ECO_DIR)/reports/poll_scan.txt
 
 # a planted fault's edit of the routed database (the faults in signoff/ula.toml); it runs in the
 # project's copy that the fault check makes
@@ -352,15 +367,16 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
 
-CI_POLL_CHECKS ?= lock,design,bench
-ci-poll: eco-source
-	signoff run $(POLL_CONFIG) --only $(CI_POLL_CHECKS)
+# the fast grade's bench and design in CI; its layout is built by make signoff only
+CI_FAST_CHECKS ?= lock,design,bench
+ci-signoff-1200:
+	signoff run signoff/ula_1200.toml --only $(CI_FAST_CHECKS) --out build/signoff/ula_1200_ci
 
 # every step runs and the run fails if any of them failed; without a placed design the steps
 # after the flow are not tried
 ci:
 	@failed=""; \
-	for step in ci-signoff ci-poll place equiv early check; do \
+	for step in ci-signoff ci-signoff-1200 place equiv early check; do \
 	  case "$$failed" in *place*) echo "ci: $$step not run"; failed="$$failed $$step"; continue;; esac; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
@@ -378,7 +394,7 @@ clean:
 
 # own checks on the routed database; they only read the flow folder, so none of its files is a
 # prerequisite here, which would let make rebuild a stage
-CHECKS ?= build/checks
+CHECKS ?= build/checks$(GRADE_SUFFIX)
 CHECK_LOGS ?= $(CHECKS)/logs
 CHECK_DB ?= $(FLOW)/eco.odb
 CHECK_SPEF ?= $(FLOW)/eco.spef
@@ -396,7 +412,7 @@ OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins c
 verdict = status=$$?; grep -E '^(PASS|FAIL) ' $(1) || echo "FAIL no verdict in $(1)"; grep '^miss ' $(1); \
   [ $$status -eq 0 ] && grep -q '^PASS ' $(1)
 
-.PHONY: own-checks own-checks-poll routed-netlist $(OWN_CHECKS)
+.PHONY: own-checks routed-netlist $(OWN_CHECKS)
 
 # the kit models its RVT cells only, so the LVT and SLVT names come from renamed copies
 $(CELL_MODELS): $(KIT_MODELS)
@@ -466,7 +482,7 @@ $(ECO_STAMPS)/source.md5: FORCE
 	  mv $@.new $@; fi
 
 $(ECO_STAMPS)/synth.md5: $(ECO_STAMPS)/source.md5 FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC),$(TOP) $(AES_UNITS) $(KEEP_MODULES) $(MACROS))
+	$(call stamp,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(GRADE_SETTINGS),$(TOP) $(AES_UNITS) $(KEEP_MODULES) $(MACROS) $(CORE_CLK_PERIOD))
 
 $(ECO_NETLIST): $(ECO_STAMPS)/synth.md5
 	@mkdir -p $(ECO_LOGS)
@@ -495,7 +511,7 @@ $(ECO_DIR)/poll_patch.tcl: $(ECO_STAMPS)/patch.md5
 	  --tcl $@ --report $(ECO_DIR)/reports/poll_patch.txt > $(ECO_LOGS)/poll_patch.log 2>&1 || { tail -3 $(ECO_LOGS)/poll_patch.log; exit 1; }
 
 $(ECO_STAMPS)/poll.md5: $(ECO_DIR)/poll_patch.tcl $(FLOW)/eco.odb FORCE
-	$(call stamp,$(ECO_DIR)/poll_patch.tcl $(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_poll.tcl flow/reports.tcl flow/settings.tcl $(FUNC_SDC))
+	$(call stamp,$(ECO_DIR)/poll_patch.tcl $(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_poll.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC))
 
 $(POLL_DB): $(ECO_STAMPS)/poll.md5
 	@mkdir -p $(ECO_LOGS)
@@ -516,7 +532,7 @@ $(POLL_GDS): $(ECO_STAMPS)/gds.md5
 poll-picture: $(ECO_DIR)/layout.png $(ECO_DIR)/layout_eco.png
 
 $(ECO_STAMPS)/picture.md5: $(POLL_DEF) FORCE
-	$(call stamp,$(POLL_DEF) flow/picture.tcl flow/settings.tcl)
+	$(call stamp,$(POLL_DEF) flow/picture.tcl $(SETTINGS))
 
 $(ECO_DIR)/layout.png: $(ECO_STAMPS)/picture.md5
 	PICTURE_INPUT=$(POLL_DEF) PICTURE_OUTPUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \

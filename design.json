@@ -74,7 +74,7 @@
       "+test=errors",
       "+test=ar_rate+count_wrap",
       "+test=padding+key_slots",
-      "+test=context",
+      "+test=context+poll",
       "+test=stop",
       "+test=fragments +seed=2",
       "+test=errors +seed=2"

@@ -1,7 +1,10 @@
 # times in ps and loads in fF, as in the ASAP7 libraries
 
 # clocks
-create_clock -name core_clk -period 937.5 [get_ports core_clk]
+# the speed grade sets the core_clk period: 937.5 ps (ula) or 833.3 ps (ula_1200)
+set core_period $::env(CORE_CLK_PERIOD)
+set core_half_period [expr {$core_period / 2.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -45,9 +48,9 @@ set_output_delay {*}$core_side -min 0 $axi_write_out
 # core_clk: scan chains 0 to 6 and the scan enable
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_side -max 468.75 $core_scan_in
+set_input_delay {*}$core_side -max $core_half_period $core_scan_in
 set_input_delay {*}$core_side -min 0 $core_scan_in
-set_output_delay {*}$core_side -max 468.75 $core_scan_out
+set_output_delay {*}$core_side -max $core_half_period $core_scan_out
 set_output_delay {*}$core_side -min 0 $core_scan_out
 
 # reg_clk: register port and interrupt
@@ -68,7 +71,7 @@ set_output_delay {*}$reg_side -min 0 [get_ports {scan_out[7]}]
 # resets
 # core_rst_n is asynchronous and enters only its two-flop synchronizer, so it is bounded to one
 # core_clk period with no hold relation to any clock
-set_max_delay -ignore_clock_latency 937.5 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # no hold relation exists for the asynchronous core_rst_n
 set_false_path -hold -from [get_ports core_rst_n]
 # reg_rst_n likewise enters only its own synchronizer, bounded to one reg_clk period
@@ -79,11 +82,11 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # crossings between core_clk and reg_clk
 # the request level crosses by a two-flop synchronizer while address and write data are held
 # until the core side takes them, so each bit needs a bound of one core_clk period, not a clock relation
-set_max_delay -ignore_clock_latency 937.5 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # the clocks are asynchronous, so no hold relation holds from reg_clk to core_clk
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # the acknowledge and interrupt levels cross by synchronizers and the read data is held until the
 # acknowledge is seen, so these bits are bounded to one core_clk period as well
-set_max_delay -ignore_clock_latency 937.5 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # the clocks are asynchronous, so no hold relation holds from core_clk to reg_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

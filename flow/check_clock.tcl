@@ -95,9 +95,11 @@ proc measure {} {
       dict set ::intents [get_full_name $cell] $offset
     }
   }
-  source flow/clock_schedule.tcl
+  foreach {pattern offset} $::clock_offsets {
+    ::clock_offset $pattern $offset
+  }
   if {![dict size $::intents]} {
-    error "flow/clock_schedule.tcl holds no offset"
+    error "the grade's clock schedule holds no offset"
   }
   foreach corner {slow fast} {
     set register_mean($corner) [mean [lmap pin $registers { arrival $pin $corner }]]

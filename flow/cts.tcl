@@ -217,7 +217,9 @@ proc clock_offset {pattern offset} {
     dict set ::offsets [$::block findInst [get_full_name $cell]] $offset
   }
 }
-source flow/clock_schedule.tcl
+foreach {pattern offset} $clock_offsets {
+  clock_offset $pattern $offset
+}
 
 set gates {}
 foreach inst [$block getInsts] {

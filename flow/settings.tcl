@@ -21,6 +21,9 @@ set func_sdc constraints/ula_func.sdc
 set mode_sdc [dict create func $func_sdc shift constraints/ula_shift.sdc]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
+# period, threshold voltages, clock schedule and repair margins of the speed grade
+source $::env(GRADE_SETTINGS)
+
 # floorplan
 set top ula
 set site asap7sc7p5t
@@ -91,7 +94,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_gate_fanout 40
 set reg_clock_buffer BUFx4_ASAP7_75t_L
 set port_clock_window 30.0
-set hold_margin 10.0
 set slew_margin 5
 set hold_area_share 0.09
 set slvt_share 0.25

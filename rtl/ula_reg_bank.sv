@@ -58,7 +58,7 @@ module ula_reg_bank (
   localparam logic [7:0] WORD_CTX_DATA      = 8'h10;
   localparam logic [7:0] WORD_CTX_COMMAND   = 8'h18;
 
-  localparam logic [31:0] ID_VALUE = 32'h554C_4101;
+  localparam logic [31:0] ID_VALUE = 32'h554C_4102;
 
   logic [7:0] word;
   logic       write_strobe;

@@ -1,4 +1,4 @@
-include = "signoff/ula.limits.toml"
+include = ["signoff/ula.limits.toml", "signoff/ula_common.toml"]
 design = "design.json"
 
 [files]
@@ -9,64 +9,12 @@ gds = "build/flow/eco.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ula_func.sdc"]
+vars = { CORE_CLK_PERIOD = "937.5" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ula_shift.sdc"]
-
-# own models: the kit ships an empty stub for the 64x256 and a model with other ports for the regfile
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_addr[0]", "reg_addr[1]"]
-reason = "registers are 32 bits wide and the interface specification ignores address bits 1 and 0"
-
-# clock-domain crossings of the register bridge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_bridge.request", "u_reg_bridge.core_ack", "u_reg_bridge.core_busy", "u_reg_bank.irq_level"]
-reason = "the request level, the core side's acknowledge and busy levels and the interrupt level each cross by a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata", "u_reg_bridge.hold_write"]
-reason = "the request fields are held still from before the request level rises until the core side's acknowledge is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_bridge.read_hold"]
-reason = "the read data is held from before the acknowledge level rises until the request falls"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "the asynchronous core reset enters only its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-modes = ["func"]
-reason = "the asynchronous register-port reset enters only its own two-flop synchronizer"
+vars = { CORE_CLK_PERIOD = "937.5" }
 
 # outline re-sized at 56% utilization and 1.4:1 from the netlist after the FIFO area recovery
 [[goal]]
@@ -83,82 +31,6 @@ max = 222.5
 [[goal]]
 figure = "cell_area_um2"
 max = 11524
-
-# review findings with their fixes undone
-[[fault]]
-name = "r1_close_without_padding"
-patch = "tests/cases/faults/r1_close_without_padding.patch"
-fails = "bench:run/test=padding+key_slots"
-
-[[fault]]
-name = "r2_done_on_last_beat"
-patch = "tests/cases/faults/r2_done_on_last_beat.patch"
-fails = "bench:run/test=padding+key_slots"
-
-[[fault]]
-name = "r3_first_lane_zero"
-patch = "tests/cases/faults/r3_first_lane_zero.patch"
-fails = "bench:run/test=fragments"
-
-[[fault]]
-name = "r6_burst_status_kept"
-patch = "tests/cases/faults/r6_burst_status_kept.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-name = "r7_read_hold_reset"
-patch = "tests/cases/faults/r7_read_hold_reset.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-name = "r8_ring_rresp_dropped"
-patch = "tests/cases/faults/r8_ring_rresp_dropped.patch"
-fails = "bench:run/test=errors"
-
-[[fault]]
-name = "r9_count_not_stopped"
-patch = "tests/cases/faults/r9_count_not_stopped.patch"
-fails = "bench:run/test=ar_rate+count_wrap"
-
-[[fault]]
-name = "s1_core_waits_for_idle"
-patch = "tests/cases/faults/s1_core_waits_for_idle.patch"
-fails = "bench:run/test=core_reset"
-
-[[fault]]
-name = "s2_error_slot_dispatched"
-patch = "tests/cases/faults/s2_error_slot_dispatched.patch"
-fails = "bench:run/test=errors,seed=2"
-
-[[fault]]
-name = "s2_error_block_latest"
-patch = "tests/cases/faults/s2_error_block_latest.patch"
-fails = "bench:run/test=errors,seed=2"
-
-[[fault]]
-name = "s3_commit_not_refused"
-patch = "tests/cases/faults/s3_commit_not_refused.patch"
-fails = "bench:run/test=context"
-
-[[fault]]
-name = "s4_fetch_past_posted"
-patch = "tests/cases/faults/s4_fetch_past_posted.patch"
-fails = "bench:run/test=stop"
-
-[[fault]]
-name = "c3_block_reserved_bits"
-patch = "tests/cases/faults/c3_block_reserved_bits.patch"
-fails = "bench:run/test=errors"
-
-[[fault]]
-name = "c3_fragment_past_top"
-patch = "tests/cases/faults/c3_fragment_past_top.patch"
-fails = "bench:run/test=errors"
-
-[[fault]]
-name = "c4_fragment_taken_late"
-patch = "tests/cases/faults/c4_fragment_taken_late.patch"
-fails = "bench:run/test=ar_rate+count_wrap"
 
 # review findings that the own checks cover, planted in the built layout
 [[fault]]
@@ -180,28 +52,3 @@ build = "make plant-fault FAULT=tests/cases/faults/r14_capture_late.tcl"
 command = "make check-clock"
 says = "miss clock: axi port registers"
 release = true
-
-# corrupted reference vectors
-[[fault]]
-name = "model_aes_vector"
-patch = "tests/cases/faults/model_aes_vector.patch"
-command = "make model-check"
-says = "FAIL aes vector 2"
-
-[[fault]]
-name = "model_eea2_vector"
-patch = "tests/cases/faults/model_eea2_vector.patch"
-command = "make model-check"
-says = "FAIL eea2 set 3 length 310"
-
-# key store fault that the bench's six rows in flight never reach
-[[fault]]
-name = "key_store_slot_refilled"
-patch = "tests/cases/faults/key_store_slot_refilled.patch"
-command = "make check-key-store"
-says = "took slot 6, held by command"
-
-[[fault]]
-name = "key_store_slot_refilled_bench"
-patch = "tests/cases/faults/key_store_slot_refilled.patch"
-fails = "bench:run/test=padding+key_slots"

@@ -4,7 +4,7 @@
 import re
 import sys
 
-path = "build/flow/ula_placed.def"
+path = (sys.argv[1] if len(sys.argv) > 1 else "build/flow") + "/ula_placed.def"
 width = 8360
 pattern = re.compile(r"- (u_keystream\.u_fifo\.u_macro_\w+) fakeregfile_128x64 \+ FIXED \( (\d+) (\d+) \) N ;")
 

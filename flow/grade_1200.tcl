@@ -1,0 +1,27 @@
+# speed grade 1200 MHz, configuration ula_1200
+
+# core_clk period in ps
+set core_period 833.3
+
+# threshold voltages at synthesis: SLVT only for the cell kinds that pay most, the inverters,
+# buffers, NAND/NOR and XOR gates and the muxes of the byte network
+set synth_slvt_kinds {INVx BUFx NAND2x NOR2x XOR2x XNOR2x AO22x AOI22x}
+
+# clock schedule: offsets at the slow corner from the mean arrival at the core_clk registers, in ps
+set clock_offsets {}
+
+# input staging: the read into the bank mux and XOR is the memory path that the pipeline budgets
+# tightest. At placement both it and the reader's writes into the banks had over 400 ps to spare,
+# so both banks are clocked 30 ps early, which gives the read data more of the cycle and eases
+# the memories' 50 ps hold at their inputs. 30 ps is one tree level above the leaves; 60 ps fell
+# between two levels and was reached only within 30 ps
+lappend clock_offsets {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -30
+
+# contexts and output staging: their inputs took most of the hold buffers at memories (382 at the
+# context memory, 131 at output staging, none at input staging once it was clocked early), while
+# the writes into them had over 110 ps of setup to spare, so they are clocked 30 ps early as well
+lappend clock_offsets {u_walker.u_context.u_clock_gate.u_icg} -30
+lappend clock_offsets {u_writer.g_bank[*].u_stage.u_clock_gate.u_icg} -30
+
+# repair
+set hold_margin 10.0

@@ -1,0 +1,49 @@
+include = ["signoff/ula_1200.limits.toml", "signoff/ula_common.toml"]
+design = "design_1200.json"
+
+[files]
+synth = "build/flow_1200/synth.v"
+def = "build/flow_1200/eco.def"
+gds = "build/flow_1200/eco.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ula_func.sdc"]
+vars = { CORE_CLK_PERIOD = "833.3" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ula_shift.sdc"]
+vars = { CORE_CLK_PERIOD = "833.3" }
+
+# outline re-sized at 56% utilization and 1.4:1 from the netlist after the FIFO area recovery
+[[goal]]
+figure = "die_width_um"
+min = 159.5
+max = 159.6
+
+[[goal]]
+figure = "die_height_um"
+min = 222.4
+max = 222.5
+
+# review findings that the own checks cover, planted in the built layout
+[[fault]]
+name = "r10_root_delay"
+build = "make plant-fault GRADE=1200 FAULT=tests/cases/faults/r10_root_delay.tcl"
+command = "make check-clock GRADE=1200"
+says = "miss clock: insertion"
+release = true
+
+[[fault]]
+name = "r13_fifo_side_by_side"
+build = "python3 tests/cases/faults/r13_fifo_side_by_side.py build/flow_1200"
+command = "make check-placement GRADE=1200"
+says = "FAIL keystream fifo R0, stacked"
+
+[[fault]]
+name = "r14_capture_late"
+build = "make plant-fault GRADE=1200 FAULT=tests/cases/faults/r14_capture_late.tcl"
+command = "make check-clock GRADE=1200"
+says = "miss clock: axi port registers"
+release = true
