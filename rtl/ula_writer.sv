@@ -297,12 +297,18 @@ module ula_writer
   logic [4:0] aw_room;
   logic [3:0] aw_len;
   logic       b_take;
+  logic [COUNT_W-1:0] aw_count_up;
+  logic [COUNT_W-1:0] aw_count_down;
 
   assign aw_room = 5'd16 - {1'b0, aw_addr[7:4]};
   assign aw_final = aw_left <= {12'd0, aw_room};
   assign aw_len = aw_final ? aw_left[3:0] - 4'd1 : ~aw_addr[7:4];
   assign aw_step = aw_active & (~axi_wr_awvalid | axi_wr_awready)
                  & (aw_count != COUNT_W'(OUTSTANDING));
+
+  // awready arrives late in the cycle, so both counts are formed from registers and it only selects
+  assign aw_count_up = aw_count + COUNT_W'(1);
+  assign aw_count_down = aw_count - COUNT_W'(1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -320,7 +326,11 @@ module ula_writer
       end else if (aw_step & aw_final) begin
         aw_active <= 1'b0;
       end
-      aw_count <= aw_count + COUNT_W'(aw_step) - COUNT_W'(b_take);
+      if (aw_step & ~b_take) begin
+        aw_count <= aw_count_up;
+      end else if (b_take & ~aw_step) begin
+        aw_count <= aw_count_down;
+      end
     end
   end
 
