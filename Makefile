@@ -117,8 +117,11 @@ $(STAMPS)/scan_swap.md5: $(FLOW)/pdn.odb FORCE
 $(STAMPS)/global_place.md5: $(FLOW)/scan_swap.odb FORCE
 	$(call stamp,$(FLOW)/scan_swap.odb flow/global_place.tcl flow/checks.tcl $(SETTINGS) $(FUNC_SDC))
 
-$(STAMPS)/scan_stitch.md5: $(FLOW)/global_place.odb FORCE
-	$(call stamp,$(FLOW)/global_place.odb flow/scan_stitch.tcl $(SETTINGS))
+$(STAMPS)/spares.md5: $(FLOW)/global_place.odb FORCE
+	$(call stamp,$(FLOW)/global_place.odb flow/spares.tcl $(SETTINGS))
+
+$(STAMPS)/scan_stitch.md5: $(FLOW)/spares.odb FORCE
+	$(call stamp,$(FLOW)/spares.odb flow/scan_stitch.tcl $(SETTINGS))
 
 $(STAMPS)/detail_place.md5: $(FLOW)/scan_stitch.odb FORCE
 	$(call stamp,$(FLOW)/scan_stitch.odb flow/detail_place.tcl $(SETTINGS) $(FUNC_SDC))
@@ -200,8 +203,10 @@ $(FLOW)/layout.png: $(STAMPS)/picture.md5
 # hand-off views of the final layout; the parasitics come from OpenROAD's extraction of the routed
 # DEF, as sign-off's do, and each corner's timing view from a session of its own, with the func
 # constraints less their driving cells
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)) $(HANDOFF_SDCS)
 
 handoff: $(HANDOFF_FILES)
 
@@ -238,14 +243,21 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 	cp $< $@
 
 # each mode's constraints with the reference pins of this layout written in, so that they read
-# without sign-off's port procedures
-$(HANDOFF_STAMPS)/handoff_sdc_%.md5: $(HANDOFF_DB) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) FORCE
-	$(call stamp,$(HANDOFF_DB) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) constraints/$(TOP)_$*.sdc \
-	  flow/handoff_sdc.tcl flow/reports.tcl $(SETTINGS))
+# without sign-off's port procedures. Sign-off resolves the pins in a session a corner, so each
+# file holds one mode at one corner (ula_func_SS.sdc for func at SS), with the grade's period
+# written in as well
+HANDOFF_SDC_STAMPS := $(patsubst $(HANDOFF)/$(TOP)_%.sdc,$(HANDOFF_STAMPS)/handoff_sdc_%.md5,$(HANDOFF_SDCS))
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
 
-$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.md5
+$(HANDOFF_SDC_STAMPS): $(HANDOFF_STAMPS)/handoff_sdc_%.md5: $(HANDOFF_DB) $(HANDOFF_SPEFS) FORCE
+	$(call stamp,$(HANDOFF_DB) $(HANDOFF)/$(TOP)_$(call handoff_corner,$*).spef constraints/$(TOP)_$(call handoff_mode,$*).sdc \
+	  flow/handoff_sdc.tcl flow/reports.tcl $(SETTINGS),$(CORE_CLK_PERIOD))
+
+$(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.md5
 	@mkdir -p $(@D)/logs
-	FLOW_OUT=$(HANDOFF_FLOW) HANDOFF_INPUT=constraints/$(TOP)_$*.sdc HANDOFF_OUTPUT=$@ HANDOFF_DIR=$(HANDOFF) VIEW_STAGE=$(HANDOFF_STAGE) \
+	FLOW_OUT=$(HANDOFF_FLOW) HANDOFF_INPUT=constraints/$(TOP)_$(call handoff_mode,$*).sdc HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_OUTPUT=$@ HANDOFF_DIR=$(HANDOFF) VIEW_STAGE=$(HANDOFF_STAGE) \
 	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/logs/handoff_sdc_$*.log 2>&1 || { tail -1 $(HANDOFF)/logs/handoff_sdc_$*.log; exit 1; }
 
 # the hand-off views read back as the chip would read them: flat timing in each mode and corner
@@ -405,7 +417,7 @@ KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 NETSIM_FILES = $(CHECK_NETLIST) -f $(CELL_MODELS) $(wildcard tb/cells/*.v) $(wildcard tb/macros/*.v)
 SCAN_REPORT ?= $(FLOW)/reports/scan_order.txt
 SCAN_SHIFT_ARGS = $(shell awk '$$1 ~ /^[0-9]+$$/ { printf "+length%s=%s ", $$1, $$3 }' $(SCAN_REPORT)) \
-  +flops=$(shell grep -c '^ *SDF' $(CHECK_NETLIST))
+  +flops=$(shell grep '^ *SDF' $(CHECK_NETLIST) | grep -vc ' spare_')
 OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins check-layers check-key-store
 
 # the verdict line of a check's log; a run without one fails

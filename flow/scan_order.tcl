@@ -104,7 +104,7 @@ set leaf_flops {}
 set arrival {}
 set place {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set leaf [[$inst findITerm CLK] getNet]
   set clock [climb $leaf]
   if {$clock ni [list $core_clock_port $reg_clock_port]} {

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-open_stage global_place 0
+open_stage spares 0
 set block [ord::get_db_block]
 
 proc driver {net} {
@@ -75,7 +75,7 @@ proc centre {inst} {
 set domain {}
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {$clock ni [list $core_clock_port $reg_clock_port]} {
     error "scan stitch: [$inst getName] is clocked from '$clock'"

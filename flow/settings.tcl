@@ -85,6 +85,14 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 
 set place_density 0.60
 set place_seed 1
 
+# spare cells: one tile on a grid point of the core, its cells in a row, tied low; the kinds are
+# those that release 1.2's ECO used (a scan flop, AO/OA, NAND/NOR, inverters and a buffer)
+set spare_columns 5
+set spare_rows 7
+set spare_vt R
+set spare_tile {SDFHx1 AO32x1 OA22x2 AOI22x1 NAND2x1 NOR2x1 INVx1 INVx1 BUFx2}
+set spare_tile_width 4.86
+
 # clock tree
 # each corner's libraries, the memories' typical view in both
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
