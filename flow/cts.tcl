@@ -187,7 +187,7 @@ proc hang_gate {gate target nets} {
     lassign $entry net arrival x y
     # candidates a little late too: the trials below keep the one whose loads land nearest
     if {$arrival <= $wanted + 20.0 && $arrival >= $wanted - 40.0} {
-      lappend near [list $net [expr {abs($x - $gx) + abs($y - $gy)}]]
+      lappend near [list $net [expr {abs($x - $gx) + abs($y - $gy)}] [expr {abs($arrival - $wanted)}]]
     }
   }
   if {![llength $near]} {
@@ -196,7 +196,10 @@ proc hang_gate {gate target nets} {
       [$gate getName] $target $wanted $latest]
   }
   set best ""
-  foreach entry [lrange [lsort -integer -index 1 $near] 0 5] {
+  # the nearest nets and those whose own arrival fits best are tried; the nearest alone missed the
+  # offset by up to 26 ps once spare flops had joined the tree
+  set trials [concat [lrange [lsort -integer -index 1 $near] 0 7] [lrange [lsort -real -index 2 $near] 0 7]]
+  foreach entry [lsort -unique -index 0 $trials] {
     $clock disconnect
     $clock connect [lindex $entry 0]
     estimate_parasitics -placement
