@@ -246,8 +246,9 @@ reset (see Resets) returns the same value.
    * - 0x000
      - ``ID``
      - RO
-     - 0x554C4101
-     - Block identifier and revision.
+     - 0x554C4102
+     - Block identifier (bits 31:8, 0x554C41) and revision (bits 7:0, 2 from
+       release 2.0). Releases 1.0 to 1.2 read 0x554C4101.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -433,11 +434,12 @@ word in the last slot is ignored.
      - Fragment length in bytes, 1 to 65535.
 
 Other bits are ignored. The packet is the fragments' bytes in order. Its
-length is the sum of the fragment lengths. Release 1.1 ignores ``POLL`` and
-always sends P = 0, so software that writes 0 in bit 6 sees the same
-transport blocks from both releases. The ``ID`` register reads the same in
-both, so software takes the release from the platform's description and
-relies on ``POLL`` only with release 1.2 or later.
+length is the sum of the fragment lengths. Releases 1.0 and 1.1 ignore
+``POLL`` and always send P = 0, so software that writes 0 in bit 6 sees the
+same transport blocks from every release. Revision 2 of the ``ID`` register
+(release 2.0) always honours ``POLL``. Releases 1.1 and 1.2 both read
+revision 1, so on those software takes the release from the platform's
+description.
 
 A fragment whose bytes would run past the top of the 40-bit address space
 (address plus length above 2\ :sup:`40`) stops the ring with cause

@@ -38,19 +38,32 @@ set classes [list \
   [list "AES round loop" $aes_state $aes_state] \
   [list "AES key schedule loop" $key_loop $key_loop] \
   [list "aligner fill-level loop" $pack_loop $pack_loop] \
-  [list "walker ring slot counter" $slot_loop $slot_loop]]
+  [list "walker ring slot counter" $slot_loop $slot_loop] \
+  [list "AXI read port inputs" {ports axi_rd_* input} {}] \
+  [list "AXI read port outputs" {} {ports axi_rd_* output}] \
+  [list "AXI write port inputs" {ports axi_wr_* input} {}] \
+  [list "AXI write port outputs" {} {ports axi_wr_* output}] \
+  [list "register port inputs" {ports {reg_req reg_write reg_addr* reg_wdata*} input} {}] \
+  [list "register port outputs" {} {ports {reg_rdata* reg_ack irq} output}]]
+
+# a pattern is cells, or the word ports with port names and their direction
+proc objects {pattern} {
+  if {[lindex $pattern 0] eq "ports"} {
+    set found [get_ports -filter "direction == [lindex $pattern 2]" [lindex $pattern 1]]
+  } else {
+    set found [get_cells $pattern]
+  }
+  if {![llength $found]} { error "path classes: $pattern matches nothing" }
+  return $found
+}
 
 proc worst {kind scene from to} {
   set args [list -path_delay $kind -scene $scene -group_path_count 1 -sort_by_slack]
   if {[llength $from]} {
-    set cells [get_cells $from]
-    if {![llength $cells]} { error "path classes: $from matches nothing" }
-    lappend args -from $cells
+    lappend args -from [objects $from]
   }
   if {[llength $to]} {
-    set cells [get_cells $to]
-    if {![llength $cells]} { error "path classes: $to matches nothing" }
-    lappend args -to $cells
+    lappend args -to [objects $to]
   }
   set best ""
   foreach path [find_timing_paths {*}$args] {
