@@ -40,6 +40,7 @@ proc run_checks {} {
   check_keepouts
   check_pins
   check_chains
+  check_spares
   check_layers
 }
 
@@ -349,7 +350,7 @@ proc first_stage {inst clock} {
 proc check_chains {} {
   set flops 0
   foreach inst [$::block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr flops
     }
   }
@@ -391,6 +392,38 @@ proc check_chains {} {
   expect {[llength $problems] == 0} "$chains chains from scan_in to scan_out, one clock each ([lrange $problems 0 3])"
   expect {$spread <= 1 && [llength $core] == $::core_chains} "core_clk chains balanced: $core"
   expect {$total == $flops && $flops > 0} "$total of $flops scan flops on the chains (reg_clk chain [lrange $lengths $::core_chains end])"
+}
+
+# the spare provision: every tile with each of its kinds, inputs tied low and outputs free, and a
+# spare flop on no chain
+proc check_spares {} {
+  set found {}
+  set loose {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(\d+)_(\d+)_(\d+)_(\w+)$} $name match row column index kind]} continue
+    dict lappend found "$row $column" $kind
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend loose "$name/[[$iterm getMTerm] getName] drives"
+        }
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+        if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+          lappend loose "$name/[[$iterm getMTerm] getName] not tied"
+        }
+      }
+    }
+  }
+  set tiles [expr {$::spare_rows * $::spare_columns}]
+  set whole 0
+  dict for {tile kinds} $found {
+    incr whole [expr {[lsort $kinds] eq [lsort $::spare_tile]}]
+  }
+  expect {$whole == $tiles && [dict size $found] == $tiles} \
+    "spare tiles complete: $whole of $tiles, each [join $::spare_tile {, }]"
+  expect {![llength $loose]} "spare cells tied low with outputs free ([llength $loose] otherwise[expr {[llength $loose] ? ": [lrange $loose 0 4]" : ""}])"
 }
 
 # signals on M2 to M7, within the limit of M7: the flow's setting, and every signal pin within it
