@@ -74,7 +74,7 @@ export EQUIV_CLOCKS := core_clk reg_clk
 export EQUIV_CONSTANTS := scan_en=0
 export EQUIV_REMOVED_PORTS := scan_out
 
-.PHONY: ci-signoff-1200 model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes proof-walker check-placement plant-fault \
+.PHONY: ci-signoff-1200 path-classes-placed model-check synth floorplan pdn scan place cts route eco gds picture handoff signoff early check equiv ci ci-signoff hold-classes path-classes proof-walker check-placement plant-fault \
   clean FORCE
 .SECONDARY:
 
@@ -243,22 +243,22 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_GDS)
 	cp $< $@
 
 # each mode's constraints with the reference pins of this layout written in, so that they read
-# without sign-off's port procedures. Sign-off resolves the pins in a session a corner, so each
-# file holds one mode at one corner (ula_func_SS.sdc for func at SS), with the grade's period
-# written in as well
+# without sign-off's port procedures. Sign-off resolves the pins in an OpenROAD session a corner,
+# so each file holds one mode at one corner (ula_func_SS.sdc for func at SS), resolved the same
+# way from the routed DEF, with the grade's period written in as well
 HANDOFF_SDC_STAMPS := $(patsubst $(HANDOFF)/$(TOP)_%.sdc,$(HANDOFF_STAMPS)/handoff_sdc_%.md5,$(HANDOFF_SDCS))
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
 
-$(HANDOFF_SDC_STAMPS): $(HANDOFF_STAMPS)/handoff_sdc_%.md5: $(HANDOFF_DB) $(HANDOFF_SPEFS) FORCE
-	$(call stamp,$(HANDOFF_DB) $(HANDOFF)/$(TOP)_$(call handoff_corner,$*).spef constraints/$(TOP)_$(call handoff_mode,$*).sdc \
+$(HANDOFF_SDC_STAMPS): $(HANDOFF_STAMPS)/handoff_sdc_%.md5: $(HANDOFF_DEF) $(HANDOFF_SPEFS) FORCE
+	$(call stamp,$(HANDOFF_DEF) $(HANDOFF)/$(TOP)_$(call handoff_corner,$*).spef constraints/$(TOP)_$(call handoff_mode,$*).sdc \
 	  flow/handoff_sdc.tcl flow/reports.tcl $(SETTINGS),$(CORE_CLK_PERIOD))
 
 $(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.md5
 	@mkdir -p $(@D)/logs
 	FLOW_OUT=$(HANDOFF_FLOW) HANDOFF_INPUT=constraints/$(TOP)_$(call handoff_mode,$*).sdc HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_OUTPUT=$@ HANDOFF_DIR=$(HANDOFF) VIEW_STAGE=$(HANDOFF_STAGE) \
-	  $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/logs/handoff_sdc_$*.log 2>&1 || { tail -1 $(HANDOFF)/logs/handoff_sdc_$*.log; exit 1; }
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF)/logs/handoff_sdc_$*.log 2>&1 || { tail -1 $(HANDOFF)/logs/handoff_sdc_$*.log; exit 1; }
 
 # the hand-off views read back as the chip would read them: flat timing in each mode and corner
 # against sign-off's report, the timing model against flat timing at the ports, and the abstract
@@ -354,6 +354,13 @@ path-classes:
 	CLASS_SLOW_SPEF=$(CLASS_SLOW_SPEF) CLASS_FAST_SPEF=$(CLASS_FAST_SPEF) CLASS_REPORT=$(FLOW)/reports/path_classes.txt \
 	  $(PNR_RUN) flow/path_classes.tcl > $(LOGS)/path_classes.log 2>&1
 	@cat $(FLOW)/reports/path_classes.txt
+
+# the same on the placed database, with placement estimates and ideal clocks
+path-classes-placed:
+	@mkdir -p $(LOGS)
+	CLASS_STAGE=detail_place CLASS_SLOW_SPEF= CLASS_FAST_SPEF= CLASS_REPORT=$(FLOW)/reports/path_classes_placed.txt \
+	  $(PNR_RUN) flow/path_classes.tcl > $(LOGS)/path_classes_placed.log 2>&1
+	@cat $(FLOW)/reports/path_classes_placed.txt
 
 $(PLACED_DEF): $(FLOW)/detail_place.odb
 

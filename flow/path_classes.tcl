@@ -1,17 +1,23 @@
 source flow/settings.tcl
 source flow/reports.tcl
-set ::clock_tree_built 1
 
 # worst setup slack at SS and worst hold slack at FF of each memory path class and loop, in func
-# mode, on a routed database with the parasitics given
+# mode, on a routed database with the parasitics given, or on a placed one with none
 set stage [expr {[info exists ::env(CLASS_STAGE)] ? $::env(CLASS_STAGE) : "eco"}]
 set slow_spef $::env(CLASS_SLOW_SPEF)
 set fast_spef $::env(CLASS_FAST_SPEF)
 set output $::env(CLASS_REPORT)
+set ::clock_tree_built [expr {$slow_spef ne ""}]
 open_stage $stage corners func
-read_spef -corner slow $slow_spef
-read_spef -corner fast $fast_spef
-set_propagated_clock [all_clocks]
+
+# a placed database is read with placement estimates and ideal clocks
+if {$slow_spef eq ""} {
+  estimate_parasitics -placement
+} else {
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
+  set_propagated_clock [all_clocks]
+}
 
 set input_staging {u_gather_reader.g_bank[*].u_stage.u_macro}
 set output_staging {u_writer.g_bank[*].u_stage.u_macro}
@@ -62,8 +68,14 @@ proc worst {kind scene from to} {
   if {[llength $from]} {
     lappend args -from [objects $from]
   }
+  # scan inputs are left out: they are timed in shift mode, and before the chains are ordered their
+  # long nets would stand for every class
   if {[llength $to]} {
-    lappend args -to [objects $to]
+    set ends [objects $to]
+    if {[lindex $to 0] ne "ports"} {
+      set ends [get_pins -of_objects $ends -filter "direction == input && name != SI && name != SE"]
+    }
+    lappend args -to $ends
   }
   set best ""
   foreach path [find_timing_paths {*}$args] {
@@ -79,7 +91,7 @@ proc worst {kind scene from to} {
 }
 
 set out [open $output w]
-puts $out "func mode, $stage, setup at SS and hold at FF, slack in ps"
+puts $out "func mode, $stage[expr {$slow_spef eq "" ? " (placement estimates)" : ""}], setup at SS and hold at FF, slack in ps"
 puts $out [format "%-46s %8s %8s  %s" class setup hold "worst setup path"]
 foreach class $classes {
   lassign $class name from to
