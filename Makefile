@@ -11,7 +11,7 @@ ifeq ($(CORE_CLK_PERIOD),)
 $(error $(GRADE_SETTINGS) sets no core_period)
 endif
 export GRADE_SETTINGS CORE_CLK_PERIOD
-SETTINGS := $(SETTINGS) $(GRADE_SETTINGS)
+SETTINGS := flow/settings.tcl $(GRADE_SETTINGS)
 
 FLOW ?= build/flow$(GRADE_SUFFIX)
 TOP ?= ula
@@ -252,7 +252,7 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 
 $(HANDOFF_SDC_STAMPS): $(HANDOFF_STAMPS)/handoff_sdc_%.md5: $(HANDOFF_DEF) $(HANDOFF_SPEFS) FORCE
 	$(call stamp,$(HANDOFF_DEF) $(HANDOFF)/$(TOP)_$(call handoff_corner,$*).spef constraints/$(TOP)_$(call handoff_mode,$*).sdc \
-	  flow/handoff_sdc.tcl flow/reports.tcl $(SETTINGS),$(CORE_CLK_PERIOD))
+	  flow/handoff_sdc.tcl $(SETTINGS),$(CORE_CLK_PERIOD))
 
 $(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.md5
 	@mkdir -p $(@D)/logs
