@@ -69,6 +69,11 @@ proc split_gate {gate size} {
         [$gate getGroup] addInst $copy
       }
     }
+    # a memory's 25 fF clock pin took 92 ps through the smallest gates, more than the early offset
+    # leaves; its gate is sized up
+    if {[dict size $memories] && !$registers} {
+      $copy swapMaster [[ord::get_db] findMaster $::memory_gate_master]
+    }
     set xs [lmap entry $part { lindex $entry 1 }]
     set ys [lmap entry $part { lindex $entry 2 }]
     $copy setLocation [expr {round([lindex [stats $xs] 2])}] [expr {round([lindex [stats $ys] 2])}]
@@ -177,7 +182,7 @@ proc tree_nets {clock} {
   return $nets
 }
 
-proc hang_gate {gate target nets} {
+proc hang_gate {gate target offset nets} {
   set clock [$gate findITerm CLK]
   set loads [gate_loads $gate]
   set wanted [expr {[get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise] - [mean_of $loads slow] + $target}]
@@ -196,10 +201,23 @@ proc hang_gate {gate target nets} {
       [$gate getName] $target $wanted $latest]
   }
   set best ""
-  # the nearest nets and those whose own arrival fits best are tried; the nearest alone missed the
-  # offset by up to 26 ps once spare flops had joined the tree
-  set trials [concat [lrange [lsort -integer -index 1 $near] 0 7] [lrange [lsort -real -index 2 $near] 0 7]]
-  foreach entry [lsort -unique -index 0 $trials] {
+  # the nearest nets and those whose own arrival fits best are tried first and, for a scheduled
+  # offset, then up to 24 more by arrival error and distance together until one lands within 5 ps;
+  # the nearest six alone missed the offset by up to 29 ps once spare flops had joined the tree
+  set nearest [lsort -integer -index 1 $near]
+  set seeds [lsort -unique -index 0 [concat [lrange $nearest 0 7] [lrange [lsort -real -index 2 $near] 0 7]]]
+  set seed_nets [lmap entry $seeds { lindex $entry 0 }]
+  set rest {}
+  foreach entry $near {
+    lassign $entry net distance error
+    if {$net ni $seed_nets} {
+      lappend rest [list $net $distance $error [expr {$error + $distance / 20000.0}]]
+    }
+  }
+  set rest [lrange [lsort -real -index 3 $rest] 0 23]
+  set tried 0
+  foreach entry [concat $seeds $rest] {
+    if {$tried >= [llength $seeds] && ($offset == 0.0 || [lindex $best 1] <= 5.0)} break
     $clock disconnect
     $clock connect [lindex $entry 0]
     estimate_parasitics -placement
@@ -207,6 +225,7 @@ proc hang_gate {gate target nets} {
     if {$best eq "" || $miss < [lindex $best 1]} {
       set best [list [lindex $entry 0] $miss]
     }
+    incr tried
   }
   $clock disconnect
   $clock connect [lindex $best 0]
@@ -241,7 +260,9 @@ puts $file [format "core_clk register mean at the slow corner %.1f ps" $mean]
 puts $file [format "%-60s %8s %8s" gate intent achieved]
 foreach gate $gates {
   set offset [expr {[dict exists $offsets $gate] ? [dict get $offsets $gate] : 0.0}]
-  set achieved [expr {[hang_gate $gate [expr {$mean + $offset}] $nets] - $mean}]
+  # a scheduled gate aims later by the shift that routing brings
+  set aim [expr {$offset == 0.0 ? 0.0 : $offset + $offset_route_shift}]
+  set achieved [expr {[hang_gate $gate [expr {$mean + $aim}] $offset $nets] - $mean}]
   puts $file [format "%-60s %+8.1f %+8.1f" [$gate getName] $offset $achieved]
 }
 close $file

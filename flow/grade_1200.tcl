@@ -10,18 +10,19 @@ set synth_slvt_kinds {INVx BUFx NAND2x NOR2x XOR2x XNOR2x AO22x AOI22x}
 # clock schedule: offsets at the slow corner from the mean arrival at the core_clk registers, in ps
 set clock_offsets {}
 
-# input staging: the read into the bank mux and XOR is the memory path that the pipeline budgets
-# tightest. At placement both it and the reader's writes into the banks had over 400 ps to spare,
-# so both banks are clocked 30 ps early, which gives the read data more of the cycle and eases
-# the memories' 50 ps hold at their inputs. 30 ps is one tree level above the leaves; 60 ps fell
-# between two levels and was reached only within 30 ps
+# input staging: the read into the bank mux and XOR keeps over 340 ps of setup at this period (run
+# T4, placed), so both banks are clocked 30 ps early, which gives the read data more of the cycle
+# and eases the memories' 50 ps hold at their inputs, where the reader's writes have 246 ps to spare
 lappend clock_offsets {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -30
 
-# contexts and output staging: their inputs took most of the hold buffers at memories (382 at the
-# context memory, 131 at output staging, none at input staging once it was clocked early), while
-# the writes into them had over 110 ps of setup to spare, so they are clocked 30 ps early as well
+# contexts: the write-back has 136 ps of setup at placement (T4) and the read 300 ps, while the
+# context inputs take hold buffers without the offset, so it is clocked 30 ps early as well
 lappend clock_offsets {u_walker.u_context.u_clock_gate.u_icg} -30
-lappend clock_offsets {u_writer.g_bank[*].u_stage.u_clock_gate.u_icg} -30
+
+# output staging is not scheduled in this grade: its gates, at the north-east and south-east of the
+# core, found no tree net one level above the leaves within reach and landed 10 to 24 ps from a
+# -30 ps intent (runs T6 and T8); without the offset its inputs take hold buffers and the writes into
+# it gain the 30 ps of setup
 
 # repair
 set hold_margin 10.0

@@ -86,12 +86,12 @@ set place_density 0.60
 set place_seed 1
 
 # spare cells: one tile on a grid point of the core, its cells in a row, tied low; the kinds are
-# those that release 1.2's ECO used (a scan flop, AO/OA, NAND/NOR, inverters and a buffer)
-set spare_columns 5
-set spare_rows 7
+# those that release 1.2's ECO used (scan flops, AO/OA, NAND/NOR, inverters and a buffer)
+set spare_columns 6
+set spare_rows 8
 set spare_vt R
-set spare_tile {SDFHx1 AO32x1 OA22x2 AOI22x1 NAND2x1 NOR2x1 INVx1 INVx1 BUFx2}
-set spare_tile_width 4.86
+set spare_tile {SDFHx1 SDFHx1 AO32x1 OA22x2 AOI22x1 OAI22x1 NAND2x1 NOR2x1 INVx1 INVx1 BUFx2}
+set spare_tile_width 6.16
 
 # clock tree
 # each corner's libraries, the memories' typical view in both
@@ -100,6 +100,10 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_gate_fanout 40
+set memory_gate_master ICGx4_ASAP7_75t_L
+# the tree stage's estimate reads a memory's gate about 10 ps later against the register mean than
+# the routed database does (8 to 12 ps in run T7), so a scheduled gate aims that much later
+set offset_route_shift 10.0
 set reg_clock_buffer BUFx4_ASAP7_75t_L
 set port_clock_window 30.0
 set slew_margin 5
