@@ -7,21 +7,22 @@ set core_period 937.5
 # buffers, NAND/NOR and XOR gates and the muxes of the byte network
 set synth_slvt_kinds {INVx BUFx NAND2x NOR2x XOR2x XNOR2x AO22x AOI22x}
 
-# clock schedule: offsets at the slow corner from the mean arrival at the core_clk registers, in ps
+# clock schedule: offsets at the slow corner from the mean arrival at the core_clk registers, in ps.
+# Each memory's gate is hung one tree level above the leaves, about 30 ps early at the tree stage,
+# which the routed database reads as 32 to 43 ps early (run T7), so the intent is -40 ps
 set clock_offsets {}
 
 # input staging: the read into the bank mux and XOR is the memory path that the pipeline budgets
-# tightest. At placement both it and the reader's writes into the banks had over 400 ps to spare,
-# so both banks are clocked 30 ps early, which gives the read data more of the cycle and eases
-# the memories' 50 ps hold at their inputs. 30 ps is one tree level above the leaves; 60 ps fell
-# between two levels and was reached only within 30 ps
-lappend clock_offsets {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -30
+# tightest, yet it keeps over 440 ps of setup, and the reader's writes into the banks over 170 ps,
+# so both banks are clocked early, which gives the read data more of the cycle and eases the
+# memories' 50 ps hold at their inputs
+lappend clock_offsets {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -40
 
 # contexts and output staging: their inputs took most of the hold buffers at memories (382 at the
 # context memory, 131 at output staging, none at input staging once it was clocked early), while
-# the writes into them had over 110 ps of setup to spare, so they are clocked 30 ps early as well
-lappend clock_offsets {u_walker.u_context.u_clock_gate.u_icg} -30
-lappend clock_offsets {u_writer.g_bank[*].u_stage.u_clock_gate.u_icg} -30
+# the writes into them had over 110 ps of setup to spare, so they are clocked early as well
+lappend clock_offsets {u_walker.u_context.u_clock_gate.u_icg} -40
+lappend clock_offsets {u_writer.g_bank[*].u_stage.u_clock_gate.u_icg} -40
 
 # repair
 set hold_margin 10.0
