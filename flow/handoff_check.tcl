@@ -51,7 +51,7 @@ proc check_timing {} {
     }
   }
   read_block
-  read_sdc $::handoff/${::top}_$mode.sdc
+  read_sdc $::handoff/${::top}_${mode}_$::corner.sdc
 
   # the constraints leave the clocks ideal, and sign-off propagates them and times recovery,
   # removal and clock gating besides setup and hold
@@ -97,10 +97,10 @@ proc port_slacks {} {
   return $found
 }
 
-# flat timing at the ports under the func constraints as the model was made with them: no driving
-# cells, and each delay counted from the clock port, since the model has no register to refer to
+# flat timing at the ports under the corner's func constraints as the model was made with them: no
+# driving cells, and each delay counted from the clock port, since the model has no register to refer to
 proc check_ports {} {
-  set text [read_text $::handoff/${::top}_func.sdc]
+  set text [read_text $::handoff/${::top}_func_$::corner.sdc]
   regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
   regsub -all {\s-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $text {} text
   set channel [open $::check_dir/ports_$::corner.sdc w]
