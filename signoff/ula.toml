@@ -32,12 +32,14 @@ max = 222.5
 figure = "cell_area_um2"
 max = 11524
 
-# review findings that the own checks cover, planted in the built layout
+# review findings that the own checks cover, planted in the built layout; the project's copy
+# leaves out built files over 1 MB unless a fault names them
 [[fault]]
 name = "r10_root_delay"
 build = "make plant-fault FAULT=tests/cases/faults/r10_root_delay.tcl"
 command = "make check-clock"
 says = "miss clock: insertion"
+needs = ["build/flow/eco.odb", "build/flow/eco.spef"]
 release = true
 
 [[fault]]
@@ -45,10 +47,12 @@ name = "r13_fifo_side_by_side"
 build = "python3 tests/cases/faults/r13_fifo_side_by_side.py"
 command = "make check-placement"
 says = "FAIL keystream fifo R0, stacked"
+needs = ["build/flow/ula_placed.def"]
 
 [[fault]]
 name = "r14_capture_late"
 build = "make plant-fault FAULT=tests/cases/faults/r14_capture_late.tcl"
 command = "make check-clock"
 says = "miss clock: axi port registers"
+needs = ["build/flow/eco.odb", "build/flow/eco.spef"]
 release = true

@@ -27,12 +27,14 @@ figure = "die_height_um"
 min = 222.4
 max = 222.5
 
-# review findings that the own checks cover, planted in the built layout
+# review findings that the own checks cover, planted in the built layout; the project's copy
+# leaves out built files over 1 MB unless a fault names them
 [[fault]]
 name = "r10_root_delay"
 build = "make plant-fault GRADE=1200 FAULT=tests/cases/faults/r10_root_delay.tcl"
 command = "make check-clock GRADE=1200"
 says = "miss clock: insertion"
+needs = ["build/flow_1200/eco.odb", "build/flow_1200/eco.spef"]
 release = true
 
 [[fault]]
@@ -40,10 +42,12 @@ name = "r13_fifo_side_by_side"
 build = "python3 tests/cases/faults/r13_fifo_side_by_side.py build/flow_1200"
 command = "make check-placement GRADE=1200"
 says = "FAIL keystream fifo R0, stacked"
+needs = ["build/flow_1200/ula_placed.def"]
 
 [[fault]]
 name = "r14_capture_late"
 build = "make plant-fault GRADE=1200 FAULT=tests/cases/faults/r14_capture_late.tcl"
 command = "make check-clock GRADE=1200"
 says = "miss clock: axi port registers"
+needs = ["build/flow_1200/eco.odb", "build/flow_1200/eco.spef"]
 release = true

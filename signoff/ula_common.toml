@@ -106,7 +106,7 @@ fails = "bench:run/test=errors,seed=2"
 [[fault]]
 name = "s3_commit_not_refused"
 patch = "tests/cases/faults/s3_commit_not_refused.patch"
-fails = "bench:run/test=context"
+fails = "bench:run/test=context+poll"
 
 [[fault]]
 name = "s4_fetch_past_posted"

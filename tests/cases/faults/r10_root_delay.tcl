@@ -1,7 +1,7 @@
 # deliberate test bug, planted by the fault check; never apply to the design
 # R10: six slow buffers at the core_clk root delay every sink by about 145 ps, to about the 420 ps
 # that an RVT tree with gates above its leaves gave, so the clock check must find it over 350 ps
-set database build/flow/eco.odb
+set database $::env(FLOW_OUT)/eco.odb
 read_db $database
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

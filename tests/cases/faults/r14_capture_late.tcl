@@ -1,7 +1,7 @@
 # deliberate test bug, planted by the fault check; never apply to the design
 # R14: the AXI R capture registers are clocked through one more buffer, about 48 ps after the
 # register mean and within the skew limit as in the review's case, so the clock check must fail them
-set database build/flow/eco.odb
+set database $::env(FLOW_OUT)/eco.odb
 read_db $database
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
