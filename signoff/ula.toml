@@ -56,3 +56,10 @@ command = "make check-clock"
 says = "miss clock: axi port registers"
 needs = ["build/flow/eco.odb", "build/flow/eco.spef"]
 release = true
+
+# a descriptor committed in the cycle of the stop (review finding S2); each grade names the
+# run that reaches that cycle
+[[fault]]
+name = "s2_error_slot_dispatched"
+patch = "tests/cases/faults/s2_error_slot_dispatched.patch"
+fails = "bench:run/test=errors,seed=2"

@@ -51,3 +51,12 @@ command = "make check-clock GRADE=1200"
 says = "miss clock: axi port registers"
 needs = ["build/flow_1200/eco.odb", "build/flow_1200/eco.spef"]
 release = true
+
+# a descriptor committed in the cycle of the stop (review finding S2); each grade names the
+# run that reaches that cycle
+# at 0.8333 ns the run errors,seed=2 commits no descriptor in the cycle of the stop, so this
+# configuration names the run of seed 13, which does (it fails at 6.9 us with the fault planted)
+[[fault]]
+name = "s2_error_slot_dispatched"
+patch = "tests/cases/faults/s2_error_slot_dispatched.patch"
+fails = "bench:run/test=errors,seed=13"
