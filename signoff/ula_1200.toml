@@ -55,8 +55,8 @@ release = true
 # a descriptor committed in the cycle of the stop (review finding S2); each grade names the
 # run that reaches that cycle
 # at 0.8333 ns the run errors,seed=2 commits no descriptor in the cycle of the stop, so this
-# configuration names the run of seed 13, which does (it fails at 6.9 us with the fault planted)
+# configuration names the run of seed 24, which does (it fails at 6.7 us with the fault planted)
 [[fault]]
 name = "s2_error_slot_dispatched"
 patch = "tests/cases/faults/s2_error_slot_dispatched.patch"
-fails = "bench:run/test=errors,seed=13"
+fails = "bench:run/test=errors,seed=24"
