@@ -36,7 +36,31 @@ if {$mode eq "func"} {
   repair_design_enable_free -slew_margin $slew_margin
   repair_timing -setup
 }
+# the shift round cannot see func setup, and its hold buffers on a shared input net took 62 ps from
+# func paths at 1200 MHz (run F14: axi_wr_awready into the writer's AW registers, -19.5 ps). The
+# func round lists the cells and nets of its paths with less setup slack than the grade's guard, and
+# the shift round's hold repair leaves them as they are
+set guarded {}
+if {$mode eq "shift" && $shift_setup_guard > 0} {
+  set guard_file [open $reports/${input}_setup_guard.txt]
+  foreach line [split [string trim [read $guard_file]] "\n"] {
+    lassign $line kind name
+    set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+    if {$object eq "NULL"} {
+      error "eco: $kind $name of the setup guard list is not in the design"
+    }
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend guarded $object
+    }
+  }
+  close $guard_file
+  puts "eco: [llength $guarded] cells and nets on func paths under $shift_setup_guard ps left out of the hold repair"
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach object $guarded {
+  $object setDoNotTouch 0
+}
 
 # cells that kept their master stay where they are while the new and resized ones are legalized
 set kept {}
@@ -103,3 +127,27 @@ report_checks -path_delay max -group_path_count 10 -format end > $reports/${outp
 report_checks -path_delay min -group_path_count 10 -format end -scene fast >> $reports/${output}_paths.txt
 report_checks -path_delay min -group_path_count 10 -format end -scene slow >> $reports/${output}_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${output}_paths.txt
+
+# the guard list for the shift round: every cell and net on the worst path to each endpoint whose
+# setup slack at the slow corner is under the grade's guard (the spares are held already)
+if {$mode eq "func"} {
+  set guard_file [open $reports/${output}_setup_guard.txt w]
+  if {$shift_setup_guard > 0} {
+    set listed {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                        -slack_max $shift_setup_guard -scene slow] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        foreach net [get_nets -quiet -of_objects $pin] {
+          dict set listed [list net [get_full_name $net]] 1
+        }
+        if {![get_property $pin is_port]} {
+          dict set listed [list cell [get_full_name [get_cells -of_objects $pin]]] 1
+        }
+      }
+    }
+    puts $guard_file [join [dict keys $listed] "\n"]
+    puts "eco: [dict size $listed] cells and nets on func paths under $shift_setup_guard ps listed for the shift round"
+  }
+  close $guard_file
+}

@@ -26,3 +26,7 @@ lappend clock_offsets {u_writer.g_bank[*].u_stage.u_clock_gate.u_icg} -40
 
 # repair
 set hold_margin 10.0
+
+# the shift round leaves func paths alone under this setup slack in ps (flow/eco.tcl); none here,
+# since func setup after the shift round stood at +44.7 ps in sign-off (run F13)
+set shift_setup_guard 0

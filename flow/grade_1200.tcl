@@ -28,3 +28,7 @@ lappend clock_offsets {u_walker.u_context.u_clock_gate.u_icg} -40
 
 # repair
 set hold_margin 10.0
+
+# the shift round leaves func paths alone under this setup slack in ps (flow/eco.tcl): its hold
+# buffers took func setup to -19.5 ps in run F14, where one buffer costs about 30 ps at SS
+set shift_setup_guard 80
