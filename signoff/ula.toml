@@ -57,8 +57,13 @@ says = "miss clock: axi port registers"
 needs = ["build/flow/eco.odb", "build/flow/eco.spef"]
 release = true
 
-# a descriptor committed in the cycle of the stop (review finding S2); each grade names the
-# run that reaches that cycle
+# the error reporting of review finding S2: ERROR_BLOCK holds the first failed block, and a
+# descriptor committed in the cycle of the stop is named as dispatched; each grade names its run
+[[fault]]
+name = "s2_error_block_latest"
+patch = "tests/cases/faults/s2_error_block_latest.patch"
+fails = "bench:run/test=errors,seed=2"
+
 [[fault]]
 name = "s2_error_slot_dispatched"
 patch = "tests/cases/faults/s2_error_slot_dispatched.patch"

@@ -52,10 +52,16 @@ says = "miss clock: axi port registers"
 needs = ["build/flow_1200/eco.odb", "build/flow_1200/eco.spef"]
 release = true
 
-# a descriptor committed in the cycle of the stop (review finding S2); each grade names the
-# run that reaches that cycle
-# at 0.8333 ns the run errors,seed=2 commits no descriptor in the cycle of the stop, so this
-# configuration names the run of seed 24, which does (it fails at 6.7 us with the fault planted)
+# the error reporting of review finding S2: ERROR_BLOCK holds the first failed block, and a
+# descriptor committed in the cycle of the stop is named as dispatched. At 0.8333 ns the run
+# errors,seed=2 commits no descriptor in the cycle of the stop, and the design file holds at most
+# twelve runs, so this grade runs errors,seed=24 in its place, which fails with either fault
+# planted (at 6.7 and 6.8 us)
+[[fault]]
+name = "s2_error_block_latest"
+patch = "tests/cases/faults/s2_error_block_latest.patch"
+fails = "bench:run/test=errors,seed=24"
+
 [[fault]]
 name = "s2_error_slot_dispatched"
 patch = "tests/cases/faults/s2_error_slot_dispatched.patch"

@@ -94,11 +94,6 @@ patch = "tests/cases/faults/s1_core_waits_for_idle.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
-name = "s2_error_block_latest"
-patch = "tests/cases/faults/s2_error_block_latest.patch"
-fails = "bench:run/test=errors,seed=2"
-
-[[fault]]
 name = "s3_commit_not_refused"
 patch = "tests/cases/faults/s3_commit_not_refused.patch"
 fails = "bench:run/test=context+poll"
