@@ -265,43 +265,30 @@ if {$aligner_y2 > $north_y} {
 lappend aligner_boxes [list $beside_x1 $aligner_y1 $region_x2 $aligner_y2]
 make_region aligner $aligner_cells $aligner_boxes
 
-# pins, by interface and edge
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [$::block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# pins: release 1.2's, pin for pin (flow/pin_plan.tcl, generated from its routed DEF), so that
+# either speed grade drops into a floorplan made for release 1.2. The pin plan of the interface
+# edges and the scan stretches that placed them then stands in that file
+source flow/pin_plan.tcl
+set tech [[ord::get_db] getTech]
+set planned {}
+foreach entry $pin_plan {
+  lassign $entry name layer x1 y1 x2 y2
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: pin $name of the pin plan is not a port of the design"
   }
-  return $names
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+  dict set planned $name 1
 }
-
-set middle_west [port_names $middle_west_pins]
-set west [port_names $west_pins]
-set east [port_names $east_pins]
-set north [port_names $north_pins]
-set south [port_names $south_pins]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $middle_west \
-  -region left:[expr {$middle_y - $middle_west_span / 2}]-[expr {$middle_y + $middle_west_span / 2}]
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $north -region top:*
-
-# each chain's two scan pins share a stretch of the south edge, chains in order from the west
-set chains [expr {$core_chains + $reg_chains}]
-set stretch [expr {($core_ux - $core_lx) / $chains}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set x1 [expr {$core_lx + $chain * $stretch + 2}]
-  set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
-  set_io_pin_constraint -pin_names $pair -region bottom:$x1-[expr {$x1 + $stretch - 4}]
-  set south [lsearch -all -inline -not -exact $south [lindex $pair 0]]
-  set south [lsearch -all -inline -not -exact $south [lindex $pair 1]]
+foreach bterm [$::block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {![dict exists $planned [$bterm getName]]} {
+    error "floorplan: port [$bterm getName] has no place in the pin plan"
+  }
 }
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2
+puts "floorplan: [dict size $planned] pins placed from the pin plan"
 
 # taps and end caps; rows stop a halo short of the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
