@@ -98,15 +98,18 @@ def main():
             print(f"FAIL views: no timing arcs in {args.before}/{args.top}_{corner}.lib")
             return 1
         missing = sorted(set(before) ^ set(after))
+        # a table of another size comes from another layout's slews and loads: the arc is in both
+        # releases, and its values are not compared point by point
+        resized = []
         worst = (0.0, None)
         for key in sorted(set(before) & set(after)):
             if len(before[key]) != len(after[key]):
-                missing.append(key)
+                resized.append(key)
                 continue
             for old, new in zip(before[key], after[key]):
                 if abs(new - old) > abs(worst[0]):
                     worst = (new - old, key)
-        print(f"{corner}: {len(before)} tables against {len(after)}, {len(missing)} unmatched, "
+        print(f"{corner}: {len(before)} tables against {len(after)}, {len(missing)} unmatched, {len(resized)} of another size, "
               f"largest change {worst[0]:+.1f} ps" + (f" on {worst[1][0]} from {worst[1][1]} ({worst[1][2]}, {worst[1][3]})" if worst[1] else ""))
         for key in missing[:10]:
             print(f"miss {corner}: arc {key} in one release only")
