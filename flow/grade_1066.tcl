@@ -18,11 +18,14 @@ set clock_offsets {}
 # memories' 50 ps hold at their inputs
 lappend clock_offsets {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -40
 
-# contexts and output staging: their inputs took most of the hold buffers at memories (382 at the
-# context memory, 131 at output staging, none at input staging once it was clocked early), while
-# the writes into them had over 110 ps of setup to spare, so they are clocked early as well
+# contexts: their inputs took most of the hold buffers at memories (382 at the context memory, none
+# at input staging once it was clocked early), while the write-back had over 110 ps of setup to
+# spare, so the memory is clocked early as well
 lappend clock_offsets {u_walker.u_context.u_clock_gate.u_icg} -40
-lappend clock_offsets {u_writer.g_bank[*].u_stage.u_clock_gate.u_icg} -40
+
+# output staging is not scheduled: with release 1.2's pins (flow/pin_plan.tcl) its gates, at the
+# ends of the east column, landed at -15.0 and -6.4 ps against -40 ps (run T15), as in the fast
+# grade, so its inputs take hold buffers instead
 
 # repair
 set hold_margin 10.0
