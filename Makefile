@@ -303,6 +303,16 @@ handoff-compare: handoff
 	python3 flow/compare_views.py --before $(RELEASE_1_2_TREE)/build/handoff --after $(HANDOFF) > $(HANDOFF)/compare.log 2>&1; \
 	  status=$$?; cat $(HANDOFF)/compare.log; exit $$status
 
+# the pin plan of flow/floorplan.tcl: release 1.2's signal pins, written from its routed DEF, built
+# at its commit in the same worktree as above
+.PHONY: pin-plan
+pin-plan:
+	@test -d $(RELEASE_1_2_TREE) || git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) build/eco/poll.def > $(RELEASE_1_2_TREE)/pin-plan.log 2>&1 \
+	  || { tail -5 $(RELEASE_1_2_TREE)/pin-plan.log; exit 1; }
+	python3 flow/pin_plan.py $(RELEASE_1_2_TREE)/build/eco/poll.def $(RELEASE_1_2) > flow/pin_plan.tcl.new
+	mv flow/pin_plan.tcl.new flow/pin_plan.tcl
+
 # every check runs, and the target fails if any of them failed
 handoff-check: handoff
 	@failed=""; \
