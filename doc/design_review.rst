@@ -263,3 +263,79 @@ database's netlist. The faults were in the plan and its configuration.
      - minor
      - The provision is sized from this change's cones, remapped onto simple gates: one group of 17 gates and three flops every 20 um.
      - ``doc/eco_poll.rst`` (no spare cells)
+
+Findings on the 1200 MHz grade
+------------------------------
+
+The plan of the fast grade (:doc:`speed_1200`) was reviewed against the
+requirements and the specification before its sign-off runs. The cases
+worked were the port budgets at 833.3 ps, the port registers' window of 5%
+of the period (41.7 ps), insertion, skew and the scheduled offsets on the
+grade's routed database, the register bridge at 1200 : 250 with each reset
+alone and an access in the first cycle after it, shift mode at 100 MHz,
+throughput with the memory's latency held in cycles and in nanoseconds, and
+every figure of the plan against its run. The bridge, the reset cases, shift
+mode, the window, insertion, skew and hold were found sound (the bench's
+twelve runs pass at 0.8333 ns). The faults were in the clock schedule and the
+plan's figures (G1 to G8). Rows G9 and G10 were found later, by the fast
+grade's first full sign-off run (F14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - On the fast grade's routed database the clock check failed: the second output staging bank's gate landed at -11.7 ps against its -30 ps intent, 18.3 ps off, and the other offsets up to 10.9 ps off. The 165 hold buffers at output staging's inputs, against 15 in the slower grade, are the cost. The grade's settings repeated the slower grade's reasons.
+     - serious
+     - A memory's clock gate is sized to ``ICGx4``, and the schedule tries more tree nets for a scheduled gate. The intents are -40 ps, the routed reading of a gate hung one tree level above the leaves. In the fast grade output staging is not scheduled, since its gates found no such net within reach, and its inputs take hold buffers instead (``runs/hold-2.0.rst``). Each grade's settings state the reasons with its own path classes, and the own checks run on both grades.
+     - ``make own-checks GRADE=1200`` (check-clock: offsets within 7.7 ps of intent on the final database, run T16, and 13.7 ps in grade 1066, T17); the schedule table of each grade in the specification
+   * - G2
+     - The plan claimed 12.5% more data per second. The testbench sets the read latency in cycles, so at 0.8333 ns the memory is 11% faster in nanoseconds. With the latency held in nanoseconds (cycles x 1.125, 18 to 225 cycles) small packets fall from 2,801 to 2,547 bytes per 1,000 cycles, 3.6% more per second than the slower grade, while the workload stays at 3,199.
+     - moderate
+     - The plan states the read round trip in nanoseconds for each grade (256 cycles is 213 ns at 1200 MHz), limits the per-second gain to traffic that the keystream limits, and gives the small-packet figure with the latency held in nanoseconds. The locked testbench keeps its latencies in cycles.
+     - :doc:`speed_1200` (Budgets); listed in the README as a limit of the fast grade
+   * - G3
+     - The cost table set the slower grade's figures from its ECO stage beside the fast grade's from its routing stage, so the fast grade's hold buffers read fewer where, at the same stage, they are more. The keystream unit's VT counts were taken from a database that the plan called a placement figure.
+     - moderate
+     - Every figure of both grades comes from the database that sign-off reads, at the same stage.
+     - runs T17 and T16 (:doc:`speed_1200`, Cost in each grade)
+   * - G4
+     - The budget table left out the 28 ps setup uncertainty: the read port's inside budget is 430.3 ps at 1200 MHz, not 458.3.
+     - minor
+     - Every row subtracts the uncertainty.
+     - :doc:`speed_1200` (Budgets)
+   * - G5
+     - The AES round loop read +18.5 ps in the router's timer and +35.7 ps in sign-off on the same path.
+     - minor
+     - The plan's routed figures are taken with sign-off's parasitics, and the two timers are compared on one path.
+     - ``make path-classes`` with sign-off's parasitics of runs F18 and F17 on T17 and T16 (the specification's class table: the router's timer within 1.1 ps of sign-off on the fast grade's worst path)
+   * - G6
+     - The writer change was justified by a predicted -69 ps, while the trial's sign-off had that path at +52.8 ps.
+     - minor
+     - The change stays in both grades for margin on what was release 1.2's worst path, and the plan says so with the trial's figure.
+     - run T1 (sign-off slack), :doc:`speed_1200`
+   * - G7
+     - Figures given in time for the slower grade (the 160 KiB block in 48 us, 3.41 GB/s, the port-register window of 47 ps) were not restated for 1200 MHz.
+     - minor
+     - The plan tables every figure that follows from the period.
+     - :doc:`speed_1200` (Figures that follow from the period)
+   * - G8
+     - The fast grade's sign-off configuration has no cell-area goal, so growth past the slower grade's 11,524 um2 would go unnoticed.
+     - minor
+     - The goal is the slower grade's area recovery; the fast grade's bound is its outline, which must route without overflow, and its area stands beside the slower grade's in the README.
+     - runs T16 and F19 (area reported); ``signoff/ula_1200.toml`` (outline goals)
+   * - G9
+     - The fast grade's first full sign-off (F14) failed setup in func at SS by 19.5 ps, from ``axi_wr_awready`` into the writer's AW registers (10 endpoints). The flow had read +22.0 ps after its func round, but its shift round, which sees only shift-mode timing, put two hold buffers on that input's shared nets for shift-mode hold margin and took 62 ps from the func paths. The flow's report of the final database in func mode was not read before sign-off.
+     - serious
+     - The func round lists the cells and nets on its paths under a setup guard per grade (80 ps at 1200 MHz, none at 1066.67 MHz, whose func setup after the shift round was +44.7 ps in F13), and the shift round's hold repair leaves them as they are (``flow/eco.tcl``). ``make eco`` reports the final database in both modes, and that report is read for every grade before sign-off.
+     - runs T16 and T17 (the flow's func report of the final database: +22.2 and +40.6 ps), and sign-off's ``slack`` of runs F17 to F19
+   * - G10
+     - At 0.8333 ns no run of the locked testbench fails with the planted fault S2 (a descriptor committed in the cycle of the stop named as undispatched): ``errors,seed=2`` reaches no commit in the stop's cycle at that period. A first replacement, ``errors,seed=13``, passed on the RTL and on the synthesis netlist but failed on the routed netlist and on the RTL as sign-off reads it for mutants, at 83.5 us (``ERROR_CAUSE`` reads ``SPACE`` where the testbench expects ``COUNT``). Equivalence of the routed netlist with the RTL passes, so the difference lies in the simulations; its cause was not found.
+     - moderate
+     - The fast grade's design file runs ``errors,seed=24`` in place of ``errors,seed=2`` (sign-off's design check allows twelve runs), which passes on the RTL, on the RTL as read for mutants and on both netlists from every start, and fails at 6.7 us with the fault planted and at 6.8 us with the other S2 fault (``ERROR_BLOCK`` following the latest failed block); ``signoff/ula_1200.toml`` names that run for both. Seed 13 is listed in the README as a weakness.
+     - ``faults`` of ``ula_1200`` (s2_error_slot_dispatched, s2_error_block_latest); ``gatesim`` and ``mutants`` of runs F16 and F17

@@ -4,6 +4,36 @@ Integration notes
 These notes are for the team that places ``ula`` in the modem. Port
 behaviour and the register map are in :doc:`interface`.
 
+Release 2.0
+-----------
+
+Release 2.0 comes in two speed grades from one RTL: ``ula`` at 1066.67 MHz
+and ``ula_1200`` at 1200 MHz (:doc:`speed_1200`). Both have the same die
+(159.516 x 222.48 um), pin plan, pin order and macro places as release 1.2,
+so either grade drops into a floorplan made for release 1.2:
+
+- The abstract of each grade has release 1.2's outline and pins, with every
+  shape (``make handoff-compare``, run H6).
+- Each grade has its own timing models (``ula_SS.lib``, ``ula_TT.lib``,
+  ``ula_FF.lib`` in ``build/handoff`` and ``build/handoff_1200``) and its own
+  constraints, one file per mode and corner.
+- The port budgets are the same in absolute time in both grades (375 ps at
+  the AXI read port, 470 ps at the write port, 2.0 ns at the register port).
+  At 1200 MHz the block's side of each core_clk budget is 104.2 ps shorter.
+- The FIFOs and the outstanding-read table are sized for a read round trip of
+  256 core_clk cycles: 240 ns in the slower grade, 213 ns in the fast one.
+  Small packets keep their rate per 1,000 cycles in the fast grade only where
+  the NoC and memory answer within 213 ns.
+- The ``ID`` register reads 0x554C4102 (revision 2), so software can tell
+  release 2.0 from 1.x, and release 2.0 always honours ``POLL``.
+- The scan chains are balanced again (table in Scan). The chain of 2,046
+  registers is chain 6 in ``ula`` and chain 1 in ``ula_1200``, so each grade
+  takes its own test patterns.
+- Each grade carries 528 spare cells in 48 tiles (``spare_*``, see the
+  specification's Spare cells) for a later change in metal.
+- Power at the workload is 72.9 mW in the slower grade and 78.2 mW
+  in the fast one (estimates: typical-only memory views).
+
 Release 1.2
 -----------
 
@@ -27,11 +57,12 @@ and top-level routing made for release 1.1 stay valid:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.2's database
-(``build/eco/poll.odb``) into ``build/handoff/``; with
-``HANDOFF_FLOW=build/flow HANDOFF_STAGE=eco HANDOFF=build/handoff_base`` it
-writes release 1.1's. ``make handoff-check`` then reads them as the chip would
-and compares them with sign-off (record ``runs/handoff.rst``).
+``make handoff`` writes the views of the 1066.67 MHz grade's database
+(``build/flow/eco.odb``) into ``build/handoff/``, and ``make handoff
+GRADE=1200`` those of the fast grade into ``build/handoff_1200/``. ``make
+handoff-check`` then reads them as the chip would and compares them with
+sign-off, and ``make handoff-compare`` compares them with release 1.2's
+views, built at its commit (record ``runs/handoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -61,15 +92,16 @@ and compares them with sign-off (record ``runs/handoff.rst``).
      - one session a corner on the netlist and parasitics, with the func constraints less their driving cells (``flow/views.tcl``)
      - timing of the chip with the block as one cell, clocks propagated
    * - constraints
-     - ``ula_func.sdc``, ``ula_shift.sdc``
-     - the committed constraints with each port budget's reference pin resolved on the routed layout at SS, TT and FF (``flow/handoff_sdc.tcl``)
+     - ``ula_func_SS.sdc``, ``ula_func_TT.sdc``, ``ula_func_FF.sdc``, and the same for ``shift``
+     - the committed constraints with the grade's period written in and each port budget's reference pin resolved on the routed layout, in a session of one corner each, as sign-off resolves them (``flow/handoff_sdc.tcl``)
      - flat timing of the block alone, or as the block's budgets at the top
 
-Read the constraints after the netlist and the parasitics of one corner, and
-propagate every clock: the budgets count from the clock arrival at a named
-register, which sits within 0.2 ps of the mean arrival at every corner. In
-fresh OpenSTA sessions the views reproduce sign-off's worst setup and hold
-slack within 1 ps in both modes at SS, TT and FF (release run H3).
+Read a corner's constraints after the netlist and that corner's parasitics,
+and propagate every clock: the budgets count from the clock arrival at a
+named register, which sits within 0.01 ps of the mean arrival at that
+corner. The register differs between corners, as sign-off's does, because
+the clock reconvergence pessimism that a port path gets back depends on the
+clock path it shares with the reference register.
 
 Read the kit's sequential libraries with the condition ``(ENA) + (!ENA *
 SE)`` removed from the clock arcs of the clock gates (``ICG*`` cells), as
@@ -181,26 +213,32 @@ length is odd.
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock pin
-     - Length (flops)
+     - Length (flops) in ``ula``
+     - Length (flops) in ``ula_1200``
      - Scan output
-   * - 0, 1 and 5
+   * - 0 to 5 in ``ula``; 0 and 2 to 6 in ``ula_1200``
      - ``core_clk``
      - 2,047
+     - 2,047
      - inverted
-   * - 2, 4 and 6
+   * - 6 in ``ula``; 1 in ``ula_1200``
      - ``core_clk``
      - 2,046
+     - 2,046
      - true
-   * - 3
-     - ``core_clk``
-     - 2,049 (2,046 in release 1.1)
-     - inverted (true in release 1.1)
    * - 7
      - ``reg_clk``
      - 85
+     - 85
      - inverted
+
+The lengths are those of release 2.0's databases (runs T17 and T16, ``make
+check-scan-shift``). The order is cut along each grade's own clock tree, so
+the chain that holds 2,046 registers differs between the grades: test
+patterns are made for each grade. In release 1.2 chain 3 held 2,049
+registers, and chains 2, 4 and 6 held 2,046.
 
 The memories are not scanned, and their enables are held off while
 ``scan_en`` is high.

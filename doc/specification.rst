@@ -8,9 +8,12 @@ master, ciphers the PDCP payload with 128-NEA2, inserts the MAC, RLC and PDCP
 subheaders, packs the bytes into 16-byte beats, and writes the transport
 block with its MAC padding over a 128-bit AXI4 write master. Software
 programs it over a 32-bit request/acknowledge register port and learns of
-each completed block from ``irq``. The block is implemented flat in ASAP7,
-with core_clk at 1066.67 MHz (0.9375 ns), which is the LPDDR5X-8533 rate
-divided by eight.
+each completed block from ``irq``. The block is implemented flat in ASAP7
+in two speed grades from one RTL, on one die, pin plan and macro placement:
+``ula`` with core_clk at 1066.67 MHz (0.9375 ns), the LPDDR5X-8533 rate
+divided by eight, and ``ula_1200`` at 1200 MHz (0.8333 ns), the LPDDR5X-9600
+rate divided by eight (:doc:`speed_1200`). Figures in this chapter are those
+of the 1066.67 MHz grade unless a table gives both.
 
 What is visible at the ports and registers is specified in
 :doc:`interface`. This chapter describes the implementation: units, memories,
@@ -28,10 +31,11 @@ only when the holding register can take one word for each beat in flight,
 which lets eight four-beat fetches be outstanding over a 256-cycle round
 trip. It parses each descriptor once, reads the bearer's
 context, assigns the subPDU its ``COUNT`` and RLC sequence number, writes the
-incremented context back and builds the subheader bytes. From release 1.2
-the RLC header of an acknowledged-mode subPDU carries the descriptor's
-``POLL`` bit, which the walker keeps with the parsed descriptor until its
-headers are built (:doc:`eco_poll`). It then posts three
+incremented context back and builds the subheader bytes. The RLC
+header of an acknowledged-mode subPDU carries the descriptor's ``POLL`` bit,
+which the walker keeps with the parsed descriptor until its headers are
+built. Release 1.2 added it as an ECO on release 1.1's database
+(:doc:`eco_poll`), and release 2.0 has it in the RTL. It then posts three
 commands: fragment reads to the gather reader, counter blocks to the
 keystream unit, and the subheader and lengths to the aligner. Each command
 stream passes through a 16-entry register FIFO, so the units run decoupled.
@@ -156,7 +160,8 @@ Cell count
 The requirements estimated about 50,000 placed cells and the first plan
 about 60,000, of which two AES units were to take about 39,000 and other
 flops about 6,000. The block as built is larger, and its planned size is the
-measured one: 68,738 cells at synthesis and 74,530 placed. The registers make
+measured one: 68,575 cells at synthesis and 75,289 placed in release 2.0's
+1066.67 MHz grade (run F19; 68,738 and 74,530 in release 1.1). The registers make
 the difference. The four 16-entry command FIFOs hold 3,448 flops, the key
 store beside them 1,161, and the walker's 32-word ring holding register
 2,048. Two AES units came to fewer cells than estimated. ``AES_UNITS`` stays
@@ -186,10 +191,13 @@ times a planned 100,000 cells.
    * - Placed and routed (clock tree, repair and hold buffers added)
      - 74,530
 
-The parts come from a synthesis of the same RTL in which every unit keeps
-its boundary (run S4 in ``runs/sizing.rst``). The holding register is counted
-as the walker's growth from a 4-word to the 32-word register. The flat and
-routed figures are those of run F8.
+The parts come from a synthesis of release 1.1's RTL in which every unit
+keeps its boundary (run S4 in ``runs/sizing.rst``). The holding register is
+counted as the walker's growth from a 4-word to the 32-word register. The
+flat and routed figures are those of run F8. Release 2.0 adds the poll bit
+(three registers), the writer's up and down counts and 528 spare cells, and
+gives 68,575 cells at flat synthesis and 75,289 placed at 1066.67 MHz,
+and 68,524 and 75,325 at 1200 MHz (F19).
 
 Release 1.0 carried each key in the keystream commands and every aligner
 command kind's fields side by side, which took 6,664 flops in the FIFOs and
@@ -296,7 +304,7 @@ Clocks, resets and modes
      - Domain
    * - core_clk
      - port ``core_clk``
-     - 0.9375 ns
+     - 0.9375 ns (``ula``), 0.8333 ns (``ula_1200``)
      - the five units, the memories and the register bank
    * - reg_clk
      - port ``reg_clk``
@@ -401,7 +409,52 @@ Pins are placed by interface: ``axi_rd_*`` on the west edge beside the NoC
 router, ``axi_wr_*`` on the east edge toward the uplink L1 buffer, the
 register port, ``irq``, ``reg_clk`` and ``reg_rst_n`` on the north edge,
 ``core_clk`` and ``core_rst_n`` at the middle of the west edge, and the scan
-ports on the south edge.
+ports on the south edge. The flow of releases 1.0 and 1.1 spread them along their edges
+by connectivity, each chain's two scan pins on a stretch of the south edge
+of its own. From release 2.0 the floorplan puts every signal pin where
+release 1.2's routed layout has it, layer and shape included, from a pin
+plan (``flow/pin_plan.tcl``, written by ``flow/pin_plan.py`` from release
+1.2's routed DEF). Spread by connectivity, the new netlist had moved 481 of
+the 493 signal pins (``make handoff-compare`` on the first layouts of
+release 2.0, run H6a), and either grade is to drop into a floorplan made for
+release 1.2.
+
+Spare cells
+~~~~~~~~~~~
+
+Both grades carry spare cells for a later change in metal alone. Release
+1.2's poll-bit change took three scan flops and fifteen gates (AO32, OA332,
+OA222, OA22, OAI22, OR3 and inverters) within the 40 by 25 um that its cones
+span, and it had to be placed in base layers because there were none. The
+provision is sized from that change and from the area that the slower
+grade's goal leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - grid
+     - 6 columns by 8 rows over the core, one tile at the middle of each cell (26.2 by 27.5 um pitch)
+   * - tile
+     - two ``SDFHx1`` scan flops, ``AO32x1``, ``OA22x2``, ``AOI22x1``, ``OAI22x1``, ``NAND2x1``, ``NOR2x1``, two ``INVx1``, ``BUFx2``, and a ``TIELOx1`` that ties every input, all RVT (1.66 um2)
+   * - total
+     - 48 tiles, 528 cells, 79.8 um2 (0.7% of the standard-cell area)
+   * - reach
+     - any point lies within 13.1 um in x and 13.8 um in y of a tile, so at least two tiles (four flops and eighteen gates) lie within 14 um of a 40 by 25 um region like that change's
+   * - names
+     - ``spare_ROW_COLUMN_INDEX_KIND`` (``get_cells spare_*``), the tie net ``spare_ROW_COLUMN_low``
+
+A tile that falls on a memory or its halo moves along the row to the nearer
+free side. The spares are placed after global placement
+(``flow/spares.tcl``) and legalized with the rest. The gates and tie cells
+are held with ``dont_touch``, so that repair neither sizes nor removes them.
+The flops are left free, because the tree builder must connect their clock
+pins: each spare flop takes core_clk and a leaf of the tree, so that a change
+can use it without a new clock route. Their D, SI and SE are tied low, and
+they stay off the scan chains. A cell larger than the tile's kinds (AO332,
+OA332) is made from two spares. The spares count in the cell area, and the
+slower grade's goal of 11,524 um2 includes them.
 
 Clock tree and schedule
 -----------------------
@@ -420,122 +473,156 @@ clocks both trees from one edge, so a short reg_clk tree would turn every
 path between the two trees into a hold miss, each closed by buffers of its
 own. With the trees matched, these paths need almost none (``runs/signoff-3.rst``).
 
-Offsets are scheduled in ``flow/clock_schedule.tcl`` and reached by hanging
-each memory's clock gate on the tree net whose arrival lands its loads
-nearest the intent. An offset is added only where a path or the hold-buffer
-area gains from it. Skew inside a loop buys nothing, and the AES and packing
-loops meet timing without it, so they carry none. Every offset must come
-within 15 ps of its intent at SS. Unscheduled skew stays within 80 ps. Hold
-buffers are kept under 9% of standard-cell area at FF, and SLVT cells under
-25% of all cells.
+Offsets are scheduled in each grade's settings file (``flow/grade_1066.tcl``,
+``flow/grade_1200.tcl``) and reached by hanging each memory's clock gate on
+the tree net whose arrival lands its loads nearest the intent. A memory's
+gate is an ``ICGx4``, since its 25 fF clock pin took 92 ps through the
+smaller gates. A gate hung one tree level above the leaves lands about 30 ps
+early at the tree stage, and the routed database reads the same gates 32 to
+43 ps early (run T7), so each intent is -40 ps and the tree stage aims 10 ps
+later than the intent. An offset is added only where a path or the
+hold-buffer area gains from it. Skew inside a loop buys nothing, and the AES
+and packing loops meet timing without it, so they carry none. Every offset
+must come within 15 ps of its intent at SS. Unscheduled skew stays within
+80 ps. Hold buffers are kept under 9% of standard-cell area at FF, and SLVT
+cells under 25% of all cells.
 
-The schedule below gives each offset against the mean arrival at the
-core_clk registers. Achieved values are those of run F8 at the re-sized
-outline (``make check-clock``). The reasons were measured at the release 1.0
-outline, where the run without the offset is N1 for input staging and R4 for
-the others (``runs/signoff-3.rst``), and each offset was kept at the new
-outline because its path class still holds its slack (table below). Slack
-without and with is in ps, setup at SS and hold at FF.
+The schedule of each grade gives each offset against the mean arrival at the
+core_clk registers, achieved at SS on the routed database (``make
+check-clock``, runs T17 and T16). The reasons were first measured at the
+release 1.0 outline, where the run without the offset is N1 for input
+staging and R4 for the others (``runs/signoff-3.rst``: 111 hold buffers at
+input staging's inputs, 382 at the context memory's and 131 at output
+staging's, none with the offsets). Each grade keeps an offset only where the
+writes into that memory keep their setup with it (path classes below).
 
 .. list-table::
    :header-rows: 1
 
    * - Group (clock gate)
-     - Reason: path class, slack without and with
+     - Reason
      - Intent
-     - Achieved SS, FF
-     - Hold cost
+     - 1066.67 MHz (T17)
+     - 1200 MHz (T16)
    * - input staging banks 0 and 1 (``u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg``)
-     - R capture into the banks: 111 hold buffers at their inputs without, none with. The read into the bank mux and XOR: setup +396 without, +448 with
-     - -30 ps
-     - -35.3 and -32.7, -16.5 and -18.0
-     - read hold +193 to +183 ps, no buffer; 111 buffers saved
+     - R capture into the banks takes the hold buffers without it; the read into the bank mux and XOR gains the time
+     - -40 ps
+     - -36.0 and -38.9
+     - -39.6 and -32.5
    * - context memory (``u_walker.u_context.u_clock_gate.u_icg``)
-     - context write-back: 382 hold buffers at its inputs without, none with; setup +124 without, +152 with. Context read setup +342 without, +392 with
-     - -30 ps
-     - -32.9, -17.4
-     - read hold +187 to +168 ps, no buffer; 382 buffers saved
+     - the context write-back takes the hold buffers without it; the context read gains the time
+     - -40 ps
+     - -26.3
+     - -32.3
    * - output staging banks 0 and 1 (``u_writer.g_bank[*].u_stage.u_clock_gate.u_icg``)
-     - aligner into output staging: 131 hold buffers at their inputs without, none with; setup +162 without, +161 with. Read to the write port setup +387 without, +414 with
-     - -30 ps
-     - -32.2 and -33.3, -15.3 and -17.9
-     - read hold +212 to +201 ps, no buffer; 131 buffers saved
+     - aligner into output staging takes the hold buffers without it; the read to the write port would gain the time
+     - none in either grade
+     - not scheduled: with release 1.2's pins the gates, at the east column's ends, landed at -15.0 and -6.4 ps against -40 ps (T15)
+     - not scheduled: the gates found no tree net one level above the leaves within reach and landed 10 to 24 ps from a -30 ps intent (runs T6, T8)
    * - reg_clk tree (six buffers at its root)
-     - paths between the trees in shift mode: 401 hold buffers without (R3), 24 with (14 at the re-sized outline)
+     - paths between the trees in shift mode: 401 hold buffers without (R3), 24 with
      - equal to the core_clk mean
-     - +4.5, -1.9
-     - none; 377 buffers saved
+     - stopped at the buffer count nearest the mean
+     - the same
 
 The offsets halve at FF because the tree's delay does. The memory path
-classes and loops stand as follows in run F8, each at its worst path (``make
-path-classes`` with sign-off's parasitics). That report is made by the
-router's timer, which can read setup about 1 ps below sign-off's own. The
-block's worst setup path is not in a class: it runs from the input port
-``axi_wr_awready`` into the writer's AW count, at +35.0 ps in sign-off.
+classes, loops and port groups stand as follows in each grade, each at its
+worst path (``make path-classes`` with sign-off's parasitics of runs F18 and
+F17 on the databases of T17 and T16). That report is made by the router's
+timer, which read the fast grade's worst port path 1.1 ps above sign-off's
+(+30.3 against +29.2 ps). The block's worst setup path at 1066.67 MHz is not
+in a class: it runs from the register bank's ring slot count into the
+walker's ``posted_wrapped`` (+46.5 ps in sign-off); at 1200 MHz it is
+``axi_wr_bvalid`` into the writer's ``b_resp`` (+29.2 ps).
 
 .. list-table::
    :header-rows: 1
 
-   * - Path class or loop
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+   * - Path class, loop or port group
+     - 1066.67 MHz, setup at SS / hold at FF (ps)
+     - 1200 MHz, setup at SS / hold at FF (ps)
      - Offset
    * - input staging read into the bank mux and XOR
-     - +449.5
-     - +184.5
-     - input staging -30, which the read gains
+     - +442.9 / +182.3
+     - +345.5 / +189.1
+     - input staging -40 in both grades, which the read gains
    * - R capture into input staging
-     - +175.1
-     - +25.9
-     - input staging -30, for hold at the memory inputs
+     - +234.5 / +22.6
+     - +178.7 / +21.3
+     - input staging -40 in both grades, for hold at the memory inputs
    * - aligner into output staging
-     - +195.5
-     - +25.3
-     - output staging -30, for hold at the memory inputs
+     - +182.5 / +25.6
+     - +117.1 / +25.4
+     - none in either grade: its gates missed their intent, and its inputs take hold buffers
    * - output staging read to the write port
-     - +398.3
-     - +198.6
-     - output staging -30, which the read gains
+     - +379.7 / +209.3
+     - +284.9 / +212.7
+     - none in either grade
    * - keystream FIFO read
-     - +488.1
-     - +171.5
+     - +497.3 / +169.9
+     - +413.3 / +174.9
      - none: no path or hold buffer gains
    * - keystream FIFO write
-     - +359.3
-     - +25.8
-     - none: 30 hold buffers at the lower half's inputs
+     - +399.3 / +26.0
+     - +331.5 / +27.3
+     - none: hold buffers at the lower half's inputs (``runs/hold-2.0.rst``)
    * - context read
-     - +385.6
-     - +158.8
-     - context -30, which the read gains
+     - +425.6 / +146.7
+     - +291.2 / +162.9
+     - context -40 in both grades, which the read gains
    * - context write-back
-     - +129.9
-     - +24.2
-     - context -30, for hold at the memory inputs
+     - +176.5 / +31.6
+     - +93.2 / +20.0
+     - context -40 in both grades, for hold at the memory inputs
    * - descriptor read
-     - +507.4
-     - +189.9
+     - +476.9 / +183.1
+     - +419.5 / +192.2
      - none: no path or hold buffer gains
    * - descriptor write
-     - +124.1
-     - +30.0
-     - none: no hold buffer at its inputs
+     - +132.7 / +28.8
+     - +91.5 / +28.9
+     - none: few hold buffers at its inputs
    * - AES round loop
-     - +55.4
-     - +11.9
+     - +78.6 / +88.5
+     - +41.2 / +87.7
      - none: a loop
-   * - AES key schedule loop, with the key from the key store
-     - +47.0
-     - +13.5
+   * - AES key schedule loop
+     - +84.7 / +36.6
+     - +31.6 / +29.9
      - none: a loop
    * - aligner fill-level loop
-     - +163.0
-     - +18.8
+     - +203.3 / +40.3
+     - +180.9 / +41.2
      - none: a loop
    * - walker ring slot counter
-     - +117.9
-     - +29.0
+     - +268.5 / +53.7
+     - +96.6 / +54.4
      - none: a loop
+   * - AXI read port inputs
+     - +90.8 / +32.6
+     - +39.8 / +23.0
+     - none: a port group
+   * - AXI read port outputs
+     - +220.9 / +40.1
+     - +146.7 / +43.4
+     - none: a port group
+   * - AXI write port inputs
+     - +63.9 / +31.1
+     - +30.3 / +23.7
+     - none: a port group
+   * - AXI write port outputs
+     - +185.3 / +31.2
+     - +96.0 / +42.3
+     - none: a port group
+   * - register port inputs
+     - +1477.2 / +37.5
+     - +1470.5 / +22.1
+     - none: a port group
+   * - register port outputs
+     - +1790.0 / +52.8
+     - +1698.3 / +52.6
+     - none: a port group
+
 
 Power grid
 ----------
@@ -565,6 +652,8 @@ then its branches from the latest mean arrival to the earliest, and the
 registers of one leaf by nearest neighbour. A shift path then mostly stays
 within one leaf or steps to a leaf clocked no later, so it gains hold slack
 instead of needing buffers. The order is cut into equal chains, which go to
-the scan ports from west to east. In run F8 the chains change leaf 407 times
-where the stitch by location changed 7,224 times, and scan SI endpoints take
-16 hold buffers where release 1.0 took 1,409.
+the scan ports from west to east. In run T17 the chains change leaf 365 times
+where the stitch by location changed 7,034 times (in run F8 scan SI
+endpoints took 16 hold buffers where release 1.0 took 1,409). Both grades
+have seven core_clk chains, six of 2,047 registers and one of 2,046, and one
+reg_clk chain of 85. The spare flops stay off the chains.

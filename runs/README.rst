@@ -350,3 +350,203 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``release-1.2.rst``, ``handoff.rst``
+   * - T1
+     - 7c1d9f9 and a spare stage of 35 tiles
+     - grade 1200 trial: synthesis, placement and the flow of the slower grade at 833.3 ps to GDS; sign-off ``--only slack`` passed 36 of 36 items, power 78.2 mW (T4)
+     - +32.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 11,399.2
+     - ``doc/speed_1200.rst``
+   * - T2
+     - 7c1d9f9 and the same stage
+     - grade 1066 with the poll bit in the RTL and spares: flow setup +2.1 ps, the walker's slot counter behind three hold buffers; 1,203 hold buffers, 491 at memory inputs, because the clock schedule missed its offsets by up to 26 ps
+     - +2.1 (flow)
+     - 0
+     - +10.4 (flow)
+     - 0
+     - 0
+     - 11,421.2
+     - this table
+   * - T3
+     - 04e7411
+     - grade 1066 with the writer change and the schedule trying more tree nets: offsets within 6.5 ps, own checks passed, 564 hold buffers
+     - +24.8 (flow)
+     - 0
+     - +11.1 (flow)
+     - 0
+     - 0
+     - 11,360.1
+     - this table
+   * - T4
+     - 04e7411
+     - grade 1200, the same: output staging bank 1 landed at -1.2 ps against -30 (the review's finding G1); placed path classes for the plan
+     - +20.7 (flow)
+     - 0
+     - +10.5 (flow)
+     - 0
+     - 0
+     - 11,440.8
+     - ``doc/speed_1200.rst``
+   * - T5, T6
+     - working tree before 5f15504
+     - both grades with 48 spare tiles and a wider search of tree nets: grade 1066's clock check passed (14.9 ps worst offset miss), grade 1200's failed (20.3 ps)
+     - +17.6, +19.4 (flow)
+     - 0
+     - +12.6, +12.4 (flow)
+     - 0
+     - 0
+     - 11,416.0, 11,459.7
+     - this table
+   * - T7, T8
+     - 5f15504 with -30 ps intents
+     - memory gates sized to ICGx4: grade 1066 passed the clock check (12.8 ps), grade 1200 failed (23.9 ps, output staging at -6.1 and -19.5 ps, input staging 13 to 18 ps early)
+     - +31.2, +16.1 (flow)
+     - 0
+     - +12.1, +10.1 (flow)
+     - 0
+     - 0
+     - 11,430.6, 11,503.9
+     - this table
+   * - T9, T10
+     - 5f15504 with the tree stage aiming 10 ps later
+     - its tree stage left grade 1066's input staging gates at -0.2 and -2.6 ps against a -20 ps aim, so the aim went back to -30 ps with the intent at -40 (T11, T12); its databases were not used
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - T11, T12
+     - a4af152
+     - final databases of both grades: intents of -40 ps (the routed reading of a gate hung one level above the leaves), output staging unscheduled at 1200 MHz; clock checks passed (7.7 and 3.5 ps worst miss), global route without overflow, no DRC
+     - +31.2, +22.0 (flow)
+     - 0
+     - +12.1, +10.2 (flow)
+     - 0
+     - 0
+     - 11,442.7, 11,532.3
+     - ``release-2.0.rst``
+   * - F13
+     - a4af152
+     - ``make signoff SIGNOFF_ARGS="-j 14 --record"``, grade 1066 (T11's database): SIGNOFF FAIL only in ``faults`` (21 of 23: s3 named the run ``test=context``, and r13's copy of the project lacked the placed DEF), every other check passed, own checks passed; figures recorded in ``signoff.csv``. Setup at TT +174.1, at FF +237.4; power 73.4 mW; IR drop 1.01%. Grade 1200 was not reached
+     - +44.7 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0
+     - 11,442.7
+     - this table
+   * - F14
+     - 2900bdc
+     - ``signoff run signoff/ula_1200.toml --record -j 14`` on T12's database, stopped after 28 minutes with three checks failed: ``slack`` (func setup at SS -19.5 ps, ``axi_wr_awready`` into the writer's AW registers, 10 endpoints, after the shift round's hold buffers; review finding G9), and ``mutants`` and ``gatesim`` on the added run ``errors,seed=13`` (G10). Every other check that ran passed, power and IR drop included; nothing was recorded
+     - -19.5 (sign-off)
+     - 0
+     - +10.2 (flow)
+     - 0
+     - 0
+     - 11,532.3
+     - this table
+   * - T13, T14
+     - 36ee50f
+     - both grades rebuilt from synthesis with the setup guard of the shift round: grade 1066's database equal to T11's (the same DEF, guard 0); grade 1200's shift round left 5,338 cells and nets of func paths under 80 ps alone and inserted 108 hold buffers elsewhere, and the flow's func report of the final database reads +21.0 ps; the router's timer read T12's final database at -19.5 ps in func, as sign-off did
+     - +31.2, +21.0 (flow)
+     - 0
+     - +12.1, +10.2 (flow)
+     - 0
+     - 0
+     - 11,442.7, 11,533.7
+     - this table
+   * - F15
+     - 36ee50f
+     - first release attempt from a fresh clone, ``make signoff SIGNOFF_ARGS="-j 14 --release --record"``: it built grade 1066 (T13's database) and passed its own checks, but sign-off refused to run (SIGNOFF ERROR: a release compares its figures with the record, which a run of its own must write). Stopped while building grade 1200; the records were then written by F17 and F18, and the release run was made again (F19)
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - F16
+     - dfe0d4d
+     - ``signoff run signoff/ula_1200.toml --record -j 14`` on T14's database, started twice: the first start failed ``design`` (13 runs, at most 12) and was stopped; the second passed every check that it reached, ``slack``, ``gatesim``, ``mutants``, ``power``, ``drc`` and ``routing`` included, and was stopped after ``routing`` when ``make handoff-compare`` showed that T14's pins were not release 1.2's (H6a); nothing was recorded
+     - +22.4 (sign-off, ``--only slack``)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 11,533.7
+     - this table
+   * - H6a
+     - dfe0d4d
+     - ``make handoff GRADE=1200`` and ``make handoff-compare GRADE=1200`` on T14: outline equal to release 1.2's, 481 of the 493 signal pins elsewhere, since the floorplan placed them by connectivity; the pin plan followed (6574e43)
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - T15, T16
+     - 6574e43
+     - both grades with release 1.2's pins from the pin plan: the abstracts equal release 1.2's; grade 1066's clock check failed (output staging at -15.0 and -6.4 ps, the context at -27.4 ps against -40, worst miss 33.6 ps), grade 1200's passed (7.7 ps) with its own checks; final global route without overflow and no DRC marker in both
+     - +19.9, +22.2 (flow)
+     - 0
+     - +13.3, +11.0 (flow)
+     - 0
+     - 0
+     - 11,423.4, 11,465.3
+     - this table
+   * - T17
+     - 6633e37
+     - grade 1066 with output staging unscheduled, as in grade 1200: clock check passed (13.7 ps worst miss, the context at -26.3 ps), own checks passed, final global route without overflow, no DRC marker. T17 and T16 are release 2.0's databases; the release run rebuilt both with the same DEFs
+     - +40.6 (flow)
+     - 0
+     - +11.0 (flow)
+     - 0
+     - 0
+     - 11,426.3
+     - ``release-2.0.rst``
+   * - F17
+     - 6633e37
+     - ``signoff run signoff/ula_1200.toml --record --only design,bench,size,placement,routing,parasitics,slack,exceptions,sdc,constrained,power,ir`` on T16: 12 passed, 16 figures written; then ``--record --only placement,goals`` added the die aspect (its goals check failed for want of the bench's figures in that run, and wrote 4 figures). Power 78.2 mW, IR drop 0.79%
+     - +29.2 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 0
+     - 11,465.3
+     - ``signoff.csv``
+   * - F18
+     - 6633e37
+     - ``signoff run signoff/ula.toml --record --only`` the same checks on T17: 12 passed, 16 figures written. Setup at TT +184.5, at FF +240.7; power 72.9 mW, IR drop 0.60%
+     - +46.5 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 11,426.3
+     - ``signoff.csv``
+   * - F19
+     - 9466ff3 (built at 6633e37)
+     - release run in a fresh clone beside the project with no build folder: ``make gds`` for both grades (the same DEFs as T17 and T16), ``git pull`` of the records, then ``make signoff SIGNOFF_ARGS="-j 14 --release"`` (97 min): SIGNOFF PASS on ``ula`` and on ``ula_1200``, 30 checks passed in each, 25 of 25 planted faults caught in each, ``record`` 19 of 19; own checks passed on both databases
+     - +46.5, +29.2 (sign-off)
+     - 0
+     - +10.4, +10.9 (sign-off)
+     - 0
+     - 0
+     - 11,426.3, 11,465.3
+     - ``release-2.0.rst``
+   * - H6
+     - 9466ff3
+     - ``make handoff``, ``make handoff-check`` and ``make handoff-compare`` for both grades on F19's clone: abstracts equal to release 1.2's (0 of 493 signal pins differ), every timing arc in both releases; every hand-off check item passed, flat timing within 0.0 ps of sign-off in both modes at SS, TT and FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``

@@ -7,58 +7,132 @@ AES-128 units), inserts the MAC, RLC and PDCP subheaders, and writes packed
 MAC transport blocks with their padding over a 128-bit AXI4 write master.
 Software programs it over a 32-bit request/acknowledge register port on its
 own clock, and asks for an RLC poll in any acknowledged-mode subPDU through
-its descriptor. The block is implemented flat in ASAP7 at 1066.67 MHz with
-eight SRAM macros. Release 1.2 is an ECO on release 1.1's routed database,
-which added the poll bit with 18 cells and moved none.
+its descriptor. The block is implemented flat in ASAP7 with eight SRAM
+macros, in two speed grades from one RTL on one die, pin plan and macro
+placement: `ula` at 1066.67 MHz and `ula_1200` at 1200 MHz. Each grade
+carries 48 tiles of spare cells for later changes in metal.
 
 <img src="runs/layout.png" width="300" alt="routed layout">
 
-The routed layout of release 1.2's database (`runs/layout.png`, made by `make poll-picture`
-from run E2's DEF and reduced in size; fill and the M8/M9 mesh hidden). Input staging is the west column,
-output staging the east column, the keystream FIFO centre-west, contexts and
-descriptors on the north edge.
+The routed layout of the 1066.67 MHz grade (`runs/layout.png`, made by
+`make picture` from run T17's DEF and reduced in size; fill and the
+M8/M9 mesh hidden). Input staging is the west column, output staging the
+east column, the keystream FIFO centre-west, contexts and descriptors on the
+north edge. The fast grade's layout is `runs/layout-1200.png`.
 
 ## Targets and results
 
 Figures come from the run named in the last column; runs are listed in
-`runs/README.rst`. They are those of release 1.2's database, the ECO of
-run E2 signed off by F11, whose figures equal release 1.1's (F8) except
-where a row says otherwise. `signoff --release` gives SIGNOFF PASS on both
-databases (F12), and the project's own checks pass on both. Items that are not met stand in
-`tb/pending` and under "Open items" below.
+`runs/README.rst`. Items that are not met stand in `tb/pending` and under
+"Open items" below.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 1066.67 MHz (0.9375 ns) | +35.0 ps (func); +157 ps at TT, +221 ps at FF | F11 |
-| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; reg_clk +1.50 ns, shift setup +4.50 ns | F11 |
-| hold at SS and FF, 8 ps uncertainty | 0 | +11.9 ps worst (FF), both modes | F11 |
-| AXI read / write port budgets | 375 ps / 470 ps each way | constrained as stated, met | F11 |
-| register port and `irq` | 2.0 ns each way | constrained as stated, met | F11 |
-| core_clk insertion at every sink, SS | at most 350 ps | 251.8 ps | F11, `check-clock` |
-| unscheduled skew | at most 80 ps | 26.2 ps | F11, `check-clock` |
-| scheduled offsets | within 15 ps of intent | five clock gates at -30 ps, achieved -32.2 to -35.3 ps (5.3 ps worst) | F11, `check-clock` |
-| AXI port registers against the mean | 30 ps at SS and FF | 11.1 ps (SS), 6.4 ps (FF) | F11, `check-clock` |
-| hold buffers at FF | under 9% of cell area | 0.39% (523 cells, 44 um2) | F11, `check-area` |
-| SLVT cells | at most 25% | 2.5% | F11, `check-area` |
-| utilization | 56% | 56% of the recovered netlist sizes the outline; 57.5% after routing | F11 |
-| outline | 1.4:1, at most 37,900 um2 | 159.516 x 222.48 um die, 35,489 um2 (1.3947), 157.356 x 220.32 um core (1.4001) | F11, `check-area` |
-| signal routing | M1 to M7 | M2 to M7, nothing above M7 | F11, `check-layers` |
-| static IR drop | 2% per rail | 0.60% (4.2 mV), estimate (macro power as stated) | F11 |
-| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | F11 (`test=workload`) |
-| small packets (40 to 80 bytes) | not below release 1.0's 2,766 | 2,766 bytes per 1,000 cycles | F11 (`test=small`) |
-| standard-cell area | at most 11,524 um2 routed and 9,784 um2 at synthesis (10% below release 1.0) | 11,324 um2 routed (11,321 in release 1.1), 9,704.6 um2 at synthesis of release 1.1 | F11, S4 |
-| size | about 50,000 placed cells (estimate); plan corrected to the measured size; synthesized at most 1.5 x 100,000 | 68,738 cells at synthesis of release 1.1 (69,367 for the patched RTL), 74,548 placed | F11 (breakdown in the specification, `runs/sizing.rst`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, `ula_poll` 30 checks passed, `record` written (F11); with `--release`, `ula` 30 and `ula_poll` 31 checks passed (F12) | F11, F12 |
-| ECO on release 1.1's database | no cell moved or removed; at most 22 cells added and 82 nets routed again | 0 moved, 0 removed, 18 added, 68 nets routed again; outline, pins, pin order, ports and clock tree as in release 1.1 | F11 (`frozen`, `goals`) |
+| Target | Limit | `ula`, 1066.67 MHz | `ula_1200`, 1200 MHz | Run |
+|---|---|---|---|---|
+| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 0.9375 ns and 0.8333 ns | +46.5 ps (func); +184.5 ps at TT, +240.7 ps at FF | +29.2 ps (func); +124.6 ps at TT, +166.8 ps at FF | F19 |
+| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; shift setup +4.48 ns | met; shift setup +4.46 ns | F19 |
+| hold at SS and FF, 8 ps uncertainty | 0 | +10.4 ps worst (FF), both modes | +10.9 ps worst (FF), both modes | F19 |
+| AXI read / write port budgets | 375 ps / 470 ps each way, in both grades | constrained as stated, met | constrained as stated, met | F19 |
+| register port and `irq` | 2.0 ns each way | constrained as stated, met | constrained as stated, met | F19 |
+| core_clk insertion at every sink, SS | at most 350 ps | 266.9 ps | 254.2 ps | F19, `check-clock` |
+| unscheduled skew | at most 80 ps | 37.2 ps | 38.6 ps | F19, `check-clock` |
+| scheduled offsets | within 15 ps of intent | three gates at -40 ps (input staging, context), achieved -26.3 to -38.9 ps (13.7 ps worst) | the same gates, achieved -32.3 to -39.6 ps (7.7 ps worst) | F19, `check-clock` |
+| AXI port registers against the mean | 30 ps at SS and FF | 8.5 ps (SS), 7.2 ps (FF) | 8.9 ps (SS), 5.1 ps (FF) | F19, `check-clock` |
+| hold buffers at FF | under 9% of cell area | 0.59% (803 cells, 66.8 um2) | 0.55% (770 cells, 63.5 um2) | F19, `check-area` |
+| SLVT cells | at most 25% | 3.1% | 4.5% (the plan's share, `doc/speed_1200.rst`) | F19, `check-area` |
+| utilization | 56% sizes the outline; reported | 57.8% after routing | 58.0% after routing | F19, `check-area` |
+| outline | 1.4:1, at most 37,900 um2; release 1.2's die | 159.516 x 222.48 um die, 35,489 um2 (1.3947), equal to release 1.2's | the same die | F19, `check-area`, H6 |
+| signal routing | M1 to M7 | M2 to M7, nothing above M7 | M2 to M7, nothing above M7 | F19, `check-layers` |
+| global route | no overflow | no overflow, no DRC marker | no overflow, no DRC marker | T17, T16 |
+| static IR drop | 2% per rail at the grade's power | 0.60% (4.2 mV) at 72.9 mW, estimate (macro power as stated) | 0.79% (5.5 mV) at 78.2 mW, estimate | F19 |
+| power at the workload | reported | 72.9 mW (estimate) | 78.2 mW (estimate) | F19 |
+| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | 3,198 | F19 (`test=workload`) |
+| small packets (40 to 80 bytes) | not below release 1.0's 2,766 | 2,766 bytes per 1,000 cycles | 2,801 bytes per 1,000 cycles (read latency in cycles; see Open items) | F19 (`test=small`) |
+| standard-cell area, spares included | `ula`: at most 11,524 um2 routed; `ula_1200`: reported | 11,426.3 um2 (goal met) | 11,465.3 um2 | F19 (`goals`) |
+| size | about 50,000 placed cells (estimate); plan corrected to the measured size | 68,575 cells at synthesis, 75,289 placed | 68,524 at synthesis, 75,325 placed | F19 |
+| spare cells | a provision for a metal-only change | 48 tiles, 528 cells, 79.8 um2, every tile complete and tied | the same | T17, T16 (`make check-placement`) |
+| scan chains | balanced | 2,047 x 6 and 2,046 on core_clk, 85 on reg_clk | the same lengths | F19, `check-scan-shift` |
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, 25 of 25 planted faults caught, own checks passed | SIGNOFF PASS, 30 checks passed, 25 of 25 planted faults caught, own checks passed | F19 |
 
-F11 is `signoff run signoff/ula_poll.toml --record -j 12` on commit 9058ec3
-with the ECO database of run E2 (`runs/eco-poll.rst`). F8 is `make signoff
-SIGNOFF_ARGS="-j 8 --record"` on commit b968cfb (`runs/area-1.1.rst`). They
-wrote the figures of `ula_poll` and `ula` to `runs/signoff.csv`, against
-which later runs' `record` check compares. Power is 72.8 mW in both
-(estimate, typical-only macro views).
+F19 is the release run, made in a fresh clone beside the project with no
+build folder: `make gds` built both grades from the RTL at commit 6633e37,
+the clone was brought forward to commit 9466ff3, which adds only the
+records, and `make signoff SIGNOFF_ARGS="-j 14 --release"` found every stage
+up to date, signed each grade off and ran the own checks on its database
+(`runs/release-2.0.rst`). Release 2.0 is commit 9466ff3; later commits
+change only documents, run records and the `pin-plan` make target. F18 and F17 are the
+`--record` runs of `ula` and `ula_1200` on the same databases, which wrote
+`runs/signoff.csv`; the release's `record` check compares with them. T17
+and T16 are the flow runs that built those databases. Power and IR drop are
+estimates: the memories have typical-only timing views and the power that
+the specification states.
+
+## Release 2.0
+
+Release 2.0 is one RTL in two speed grades, each built in its own folder
+from its settings file and signed off by its own configuration:
+
+| Grade | Configuration | core_clk | Settings | Build folder |
+|---|---|---|---|---|
+| 1066 | `signoff/ula.toml` | 1066.67 MHz (0.9375 ns) | `flow/grade_1066.tcl` | `build/flow` |
+| 1200 | `signoff/ula_1200.toml` | 1200 MHz (0.8333 ns) | `flow/grade_1200.tcl` | `build/flow_1200` |
+
+Both have release 1.2's die (159.516 x 222.48 um), pins and macro places,
+so their abstracts equal release 1.2's. What changed:
+
+- RTL. The poll bit of release 1.2 is folded into the walker and the model
+  (release 1.2's ECO patches retire), and the `ID` register reads
+  0x554C4102, so software can tell release 2.0 from 1.x (review row P2). The
+  writer forms its outstanding-burst count up and down from registers and
+  `axi_wr_awready` only selects, because that input arrives 470 ps into the
+  cycle and its path through the adder chain was release 1.2's worst path
+  (+35.0 ps). The three planted faults of the poll bit now run against
+  `bench:run/test=context+poll` in both configurations.
+- Spare cells. 48 tiles on a 6 by 8 grid, each two scan flops, AO32, OA22,
+  AOI22, OAI22, NAND2, NOR2, two inverters and a buffer, tied low (528 cells,
+  79.8 um2, `spare_*`; the specification's Spare cells). The placement check
+  holds every tile to its kinds and ties.
+- Pins. The floorplan puts every signal pin where release 1.2's routed
+  layout has it, from a pin plan written from that layout's DEF
+  (`flow/pin_plan.tcl`). Placed by connectivity, the new netlist had moved
+  481 of the 493 pins (run H6a).
+- Threshold voltages. Synthesis has the same plan in both grades. The repair
+  after the tree and after routing chooses the threshold voltage, and at
+  1200 MHz it moves more of the AES loops' cells to SLVT: 4.5% of the cells
+  against 3.1% (limit 25%; `doc/speed_1200.rst`).
+- Clock schedule, re-derived per grade. Input staging and the context memory
+  are clocked 40 ps early in both grades; output staging is not scheduled in
+  either, since its gates at the ends of the east column missed their intent
+  (the specification's Clock tree and schedule). A memory's clock gate is
+  sized up, and the tree stage tries more tree nets for a scheduled gate.
+- ECO stage. Its shift-mode round repairs hold without seeing func timing;
+  in the fast grade it leaves alone the cells and nets of func paths under
+  80 ps of setup slack, since its buffers had taken func setup to -19.5 ps
+  (run F14, review row G9).
+- Hand-off. One SDC per mode and corner, each resolved as sign-off resolves
+  it, which settles release 1.2's shift-mode setup miss in the hand-off check
+  (`runs/handoff.rst`). The hold buffers at memory inputs are analysed in
+  `runs/hold-2.0.rst`, and the scan chains are balanced again (2,047 and
+  2,046 registers on core_clk, 85 on reg_clk).
+
+| Figure | `ula`, 1066.67 MHz | `ula_1200`, 1200 MHz |
+|---|---|---|
+| standard-cell area routed, spares included | 11,426.3 um2 | 11,465.3 um2 |
+| cells at synthesis, placed | 68,575, 75,289 | 68,524, 75,325 |
+| SLVT share, hold buffers | 3.1%, 803 (0.59%) | 4.5%, 770 (0.55%) |
+| setup at SS, hold at FF | +46.5 ps, +10.4 ps | +29.2 ps, +10.9 ps |
+| power at the workload, IR drop (estimates) | 72.9 mW, 0.60% | 78.2 mW, 0.79% |
+| throughput, small packets (bytes per 1,000 cycles) | 3,196, 2,766 | 3,198, 2,801 |
+
+The fast grade costs 39.0 um2 (0.3%) of cells and 5.3 mW (7%) more at the
+workload: 1.3 mW in the clock tree (9.6 against 8.4 mW), 0.9 mW in the
+memories, and the rest in the logic, which switches 12.5% more often (power
+figures of F17 and F18).
 
 ## Release 1.2
+
+Release 1.2 is commit 17a8ee0. `git checkout 17a8ee0 && make signoff` on a
+clean checkout rebuilds it: release 1.1's database, the patched copy and
+the poll bit ECO, each signed off (F12 below).
 
 Release 1.2 adds the RLC poll bit: for an acknowledged-mode bearer, bit 6 of
 a subPDU descriptor's word 0 (`POLL`) becomes the P bit of the RLC header
@@ -104,7 +178,7 @@ planted faults. The own checks passed on both databases. `make
 handoff-compare` (H5) found the abstracts' outline and all 495 pins equal
 to release 1.1's and no timing-model value moved by more than 0.9 ps (FF,
 the minimum period of `core_clk`). `make handoff-check` passed every item
-but shift-mode setup at SS and TT (see Open items). Later commits change
+but shift-mode setup at SS and TT, which release 2.0 settles (`runs/handoff.rst`). Later commits change
 only documents, run records, the comments and an unused name in
 `flow/eco_cones.py` and `flow/compare_views.py`, and the header line of
 `flow/report_excerpt.py`. Record: `runs/release-1.2.rst`,
@@ -167,23 +241,27 @@ The test command, also run by continuous integration:
     make ci
 
 It runs the testbench with coverage and mutants (`signoff run
-signoff/ula.toml --only lock,design,bench,coverage,mutants`), the ECO
-configuration's lock, design and bench on the patched copy (`signoff run
-signoff/ula_poll.toml --only lock,design,bench`), synthesis and the flow through detailed
-placement with its checks (unconstrained endpoints, unmatched constraints,
-illegal macros, broken supplies), equivalence of the placed netlist with the
-RTL, `signoff run --early` on the placed DEF and the placement check
-(`flow/check_placement.tcl`). Other targets:
+signoff/ula.toml --only lock,design,bench,coverage,mutants`), the fast
+grade's lock, design and bench at 0.8333 ns (`signoff run
+signoff/ula_1200.toml --only lock,design,bench`), synthesis and the flow of
+the 1066.67 MHz grade through detailed placement with its checks
+(unconstrained endpoints, unmatched constraints, illegal macros, broken
+supplies), equivalence of the placed netlist with the RTL, `signoff run
+--early` on the placed DEF and the placement check
+(`flow/check_placement.tcl`). Every target takes `GRADE=1066` (the default,
+configuration `ula`, folder `build/flow`) or `GRADE=1200` (configuration
+`ula_1200`, folder `build/flow_1200`). Other targets:
 
 | Target | Result |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `scan`, `place` | the stages to detailed placement, one database each in `build/flow/` |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place` | the stages to detailed placement, one database each in the grade's folder |
 | `make cts`, `route`, `eco`, `gds`, `picture` | clock tree, routing, the ECO stage, the GDS and the layout picture |
-| `make eco-source`, `eco-synth`, `poll`, `poll-gds`, `poll-picture` | the patched copy, its synthesis, the poll bit ECO on the routed database, its GDS and pictures, in `build/eco/` |
-| `make own-checks`, `own-checks-poll` | the project's own checks on release 1.1's and release 1.2's databases (below) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of release 1.2's database in `build/handoff/` |
-| `make handoff-check`, `handoff-compare` | the views read as the chip would read them, against sign-off; release 1.1's views beside release 1.2's |
-| `make signoff` | every result from a clean checkout, release 1.1's database and the ECO, then sign-off and the own checks on each |
+| `make path-classes`, `path-classes-placed`, `hold-classes` | worst slack of each path class and port group on the routed or the placed database; hold buffers by class |
+| `make own-checks` | the project's own checks on the grade's routed database (below) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner of the grade's database in `build/handoff` (`build/handoff_1200`) |
+| `make handoff-check`, `handoff-compare` | the views read as the chip would read them, against sign-off; release 1.2's views, built at its commit, beside the grade's |
+| `make signoff` | every result of both grades from a clean checkout, then sign-off and the own checks on each |
+| `make eco-source`, `eco-synth`, `poll` | the ECO flow for a later change: patches in `eco/` applied to a copy, its synthesis and the ECO stage on the routed database, in `build/eco/` (no patch is pending) |
 | `make model-check` | the reference model against FIPS-197 and TS 33.401 vectors |
 
 A stage reruns only when the content of its inputs changes. The tools that
@@ -233,18 +311,20 @@ Changes after the freeze, each with its reason:
 ## Own checks
 
 These cover what `signoff` does not measure. Each prints a PASS or FAIL line
-with its figure and was seen to fail on a broken input.
+with its figure and was seen to fail on a broken input. `make signoff` runs
+them on each grade's final database after its sign-off (`make own-checks
+GRADE=1066` and `GRADE=1200`).
 
-| Target | Check | Result (E2's database, `make own-checks-poll`) |
-|---|---|---|
-| scan shift through every chain on the routed netlist | `make check-scan-shift` | 8 chains (2,047 x 3, 2,046 x 3 and 2,049 on core_clk, 85 on reg_clk) shift exactly their length |
-| no control output unknown after reset (four-state netlist simulation) | `make check-reset-x` | 8 control outputs known from cycle 6 of reset on |
-| insertion, skew, offsets, port-register window | `make check-clock` | see the table above |
-| hold-buffer area, SLVT share, utilization, outline | `make check-area` | see the table above |
-| pin sides | `make check-pins` | 493 signal pins on their interface edges |
-| routing layers | `make check-layers` | highest signal layer M7 |
-| floorplan and scan targets at placement (CI) | `make check` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
-| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and a core reset | `make check-key-store` | 20,040 commands, 10,900 hits, 4,223 waits, 1,564 commits |
+| Target | Check | `ula` (T17, F19) | `ula_1200` (T16, F19) |
+|---|---|---|---|
+| scan shift through every chain on the routed netlist | `make check-scan-shift` | 8 chains (2,047 x 6 and 2,046 on core_clk, 85 on reg_clk) shift exactly their length | the same lengths |
+| no control output unknown after reset (four-state netlist simulation) | `make check-reset-x` | 8 control outputs known from cycle 6 of reset on | the same |
+| insertion, skew, offsets, port-register window | `make check-clock` | see the targets above | see the targets above |
+| hold-buffer area, SLVT share, utilization, outline | `make check-area` | see the targets above | see the targets above |
+| pin sides | `make check-pins` | 493 signal pins on their interface edges | the same |
+| routing layers | `make check-layers` | highest signal layer M7 (2,105 nets on it) | highest signal layer M7 (2,367 nets on it) |
+| floorplan, scan and spare targets at placement (CI) | `make check-placement` | utilization, keep-outs, pin sides, macro orientation, chains, 48 spare tiles complete and tied | the same |
+| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and a core reset | `make check-key-store` | 20,040 commands, 10,900 hits, 4,223 waits, 1,564 commits | the same (RTL) |
 
 ## Documents
 
@@ -252,6 +332,7 @@ with its figure and was seen to fail on a broken input.
 - [doc/interface.rst](doc/interface.rst): ports, registers, descriptor and context formats, errors and resets.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each.
+- [doc/speed_1200.rst](doc/speed_1200.rst): the 1200 MHz grade's plan, budgets and trial.
 - [doc/eco_poll.rst](doc/eco_poll.rst): the poll bit ECO of release 1.2.
 - [doc/area_recovery.rst](doc/area_recovery.rst): the FIFO area recovery of release 1.1.
 - [tb/README.rst](tb/README.rst): the testbench runs.
@@ -259,34 +340,63 @@ with its figure and was seen to fail on a broken input.
 
 ## Open items
 
-`tb/pending` holds the open items, and it holds no item: F11 met every
-target. The testbench's README, which the lock keeps, does not describe the
-`key_slots` run yet.
+`tb/pending` holds no item: release 2.0 met every target in both grades
+(F19), and `signoff/pending` does not exist.
 
-Mutants that survive the testbench (28 of 30 and 20 of 20 control mutants
-caught in F8 and in F11), each with its reason:
+Mutants that survive the testbench (28 of 30 caught, and 20 of 20
+control mutants, in `ula` and in `ula_1200`, F19; the draw is the same in
+both), each with its reason:
 
 - Output staging bank 1's enable stuck at 1 (`ula_writer.sv:195`) changes
   only `axi_wr_wdata` while `axi_wr_wvalid` is low, which the interface
   leaves undefined.
 - A walker parse-state bit stuck at 0 where the parser tests for its dead
-  state (`ula_walker.sv:444`, line 446 with the poll patch) differs only in a state code the walker never
-  enters. `make proof-walker` proves it equivalent to the RTL: a miter of the
-  two walkers in SymbiYosys, with the memory wrappers cut out and their read
-  data shared, proved by k-induction of depth 8 (56 s at commit 1757dd9). The
+  state (`ula_walker.sv:446`) differs only in a state code the walker never
+  enters. `make proof-walker` proves it equivalent to the RTL: a miter of
+  the two walkers in SymbiYosys, with the memory wrappers cut out and their
+  read data shared, proved by k-induction of depth 8 (60 s on release 2.0's RTL, commit 9466ff3). The
   equivalence checker gave no answer on it (see `tools/README.rst`).
 
 A second draw of mutants (seed 2, made while the key store was written and
 not part of sign-off's run) left one mutant alive in new logic: slot 6 of the
-key store always read as free (`ula_key_store.sv`). The testbench now has a
-run with ten context rows in turn (`+test=padding+key_slots`), which fills the
+key store always read as free (`ula_key_store.sv`). The testbench has a run
+with ten context rows in turn (`+test=padding+key_slots`), which fills the
 store and fails with that mutant on seeds 1 to 3 (planted fault
 `key_store_slot_refilled_bench`). The key store's own check catches it too
 (`key_store_slot_refilled`).
 
-Known weaknesses, found by unit benches, review or reasoning, that no target
-covers:
+Known weaknesses, found by unit benches, review, probes or reasoning, that no
+target covers:
 
+- The testbench sets the memory's read latency in core_clk cycles, so at
+  1200 MHz its memory answers 11% sooner in nanoseconds. Held in
+  nanoseconds, small packets fell to 2,547 bytes per 1,000 cycles in the
+  fast grade, 3.6% more per second than the slower grade, while the workload
+  kept 3,199. This was read on a scratch copy of the testbench with scaled
+  latencies; no run of the project repeats it, and the locked testbench
+  cannot (review row G2, `doc/speed_1200.rst`).
+- At 0.8333 ns the run `errors,seed=13` passes on the RTL and on the
+  synthesis netlist, and fails at 83.5 us on the routed netlist and on the
+  RTL as sign-off reads it for mutants (`ERROR_CAUSE` reads `SPACE` where
+  the testbench expects `COUNT`; run F14). Equivalence of the routed netlist
+  with the RTL passes, so the difference lies in the simulations; its cause
+  was not found, and the run is not in the fast grade's list (review row
+  G10).
+- The ECO stage's shift round cannot see func timing. In the fast grade it
+  leaves alone the cells and nets of func paths under 80 ps of setup slack,
+  in the slower grade none; a path above the guard can still lose about
+  30 ps at SS to each hold buffer that the round puts on it. The flow's
+  report of the final database in func mode (`make eco`) shows it but fails
+  on nothing; sign-off's `slack` is the check (review row G9).
+- The hold repair pads ends that already meet its margin: in the reading of
+  runs T11 and T12, about 210 and 330 of the buffers at memory inputs were
+  not needed, and the flow had sized two scheduled memory gates down after
+  the tree (`runs/hold-2.0.rst`). The fixes there were not applied, and the
+  final databases T17 and T16 were not read that way again; all hold
+  buffers take 0.59% and 0.55% of the cell area against the 9% limit.
+- The fast grade's cell area (11,465.3 um2) is above the slower grade's
+  goal of 11,524 um2, which is that grade's area recovery; no area goal
+  applies to the fast grade, whose bound is the shared outline.
 - A gather read ID stays busy until the aligner releases its rows, so the
   reader's rate depends on the aligner draining input staging. No kept run
   measures the reader alone. The keystream (3.2 bytes a cycle) remains the
@@ -301,40 +411,22 @@ covers:
   fault that misbehaves only across that reset was seen to fail
   (`runs/checks.rst`).
 - The key reaches the AES units' first round key through the key store's
-  eight-way select, a path that release 1.0 did not have. It is not the
-  worst path (the AES key schedule loop class is at +47.0 ps in F8's
-  parasitics, `make path-classes`).
+  eight-way select, a path that release 1.0 did not have. The AES key
+  schedule loop class is at +84.7 ps in the slower grade and
+  +39.6 ps in the fast one (the specification's path classes).
 - The power grid has M7 straps under the M9 straps, besides the M5/M6 straps
   and the M8/M9 mesh, because the grid generator would not join M6 to M8.
 - CI proves the placed netlist against the RTL; the routed netlist is proved
-  by sign-off's equiv and rtl checks, where 32 of 44,748 points rest on
-  random cycles (F8). CI's own constraint check reads the func SDC only; the early
-  sign-off reads both modes. CI's grid check at global placement does not see
-  a missing M1 or M2 rail (sign-off's grid check does).
+  by sign-off's equiv and rtl checks, where 32 of 44,757 points rest on
+  random cycles (F16, F19). CI's own constraint check reads the func SDC only; the
+  early sign-off reads both modes. CI's grid check at global placement does
+  not see a missing M1 or M2 rail (sign-off's grid check does).
 - The hand-off Liberty leaves out exceptions with -through or -to, which
   bound only crossings inside the block and the reset inputs
   (`doc/integration.rst`).
 - Timing through the SRAM macros, power and IR drop rest on typical-only macro
   views and the macro power that the specification states.
-- The ECO leaves the two gates that drove the old next states of
-  `w_data[22]` and `w_data[30]` in place with no load, so that no cell of
-  release 1.1 is removed.
-- The ECO's patch search matches nets by their values on 4,096 random
-  patterns. A wrong match would be caught by sign-off's equivalence check
-  against the patched synthesis, not by the search itself.
-- The ECO stage times only the func mode's touched endpoints. Shift-mode
-  timing of the three scan inputs that it restitched rests on sign-off's
-  whole-design shift slack.
-- The `ID` register reads the same in releases 1.1 and 1.2, so software
-  can't tell from the block whether `POLL` is honoured (review row P2).
-- Release 1.1 has no spare cells, so any later change also needs base
-  layers (`doc/eco_poll.rst`, no spare cells).
-- The 68 hold buffers at memory inputs (14 in release 1.0) were not
-  analysed; the ECO does not touch them.
-- `make handoff-check` fails on release 1.2's views in one item each at SS
-  and TT: shift-mode setup reads 1.2 and 1.8 ps above sign-off's, over the
-  check's 1 ps. The figure is the scan ports' half-period budget (4.5 ns of
-  slack). Sign-off references those budgets to an AES register that it picks
-  in one session a corner, and the hand-off constraints to the register
-  nearest the mean at all three corners (`runs/handoff.rst`, run H4). Every
-  other item passes, func mode within 0.4 ps.
+- The ECO flow kept for later changes matches nets by their values on 4,096
+  random patterns; a wrong match would be caught by sign-off's equivalence
+  check against the patched synthesis, not by the search itself. Its ECO
+  stage times only the func mode's touched endpoints.
