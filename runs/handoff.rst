@@ -394,3 +394,92 @@ matched sign-off's shift setup within 0.3 ps (H3b); which registers its
 sign-off sessions picked was not recorded. Reading the
 clock gates without their scan-enable condition in the constraint session
 (commit a95aaff) did not change the pick. The miss is listed in the README.
+
+Release 2.0 (runs H6a and H6)
+-----------------------------
+
+Release 2.0 has a set of views for each grade: ``make handoff`` writes those
+of ``ula`` into ``build/handoff`` and ``make handoff GRADE=1200`` those of
+``ula_1200`` into ``build/handoff_1200``. The constraints are one file per
+mode and corner (``ula_func_SS.sdc`` and so on), each resolved by
+``flow/handoff_sdc.tcl`` in a session of one corner on the routed DEF with
+that corner's libraries and parasitics, as sign-off resolves them.
+
+H6a. The first views of the fast grade (T14's database) had release 1.2's
+outline, but ``make handoff-compare`` found 481 of the 493 signal pins
+elsewhere: the floorplan had placed them by connectivity, and the new
+netlist moved them. The floorplan now takes every pin from a pin plan
+written from release 1.2's routed DEF (``flow/pin_plan.tcl``). The same
+comparison counted 330 of release 1.2's 1,964 timing tables at SS as
+unmatched, all of them arcs present in both releases with tables of another
+size (another layout's slews and loads give other indices); it now counts
+them apart and fails only on an arc that one release lacks.
+
+H6 was made on the release run's clone (F19), with release 1.2's views
+built by ``make handoff`` in a worktree of commit 17a8ee0 from a clean
+folder (``RELEASE_1_2_TREE``).
+
+.. code-block:: text
+
+   make handoff-compare (ula)
+   abstract outline 159.516 x 222.48 um against 159.516 x 222.48 um
+   abstract pins 495 against 495
+   pin shapes compared 1553, pins that differ 0
+   SS: 1964 tables against 1964, 0 unmatched, 312 of another size, largest change -366.4 ps on scan_out[5] from core_clk (rising_edge, rise_transition)
+   TT: 1964 tables against 1964, 0 unmatched, 265 of another size, largest change +95.1 ps on scan_out[0] from core_clk (rising_edge, rise_transition)
+   FF: 1964 tables against 1964, 0 unmatched, 326 of another size, largest change -103.3 ps on scan_out[5] from core_clk (rising_edge, fall_transition)
+   PASS views: same outline and pins, every arc in both releases
+
+   make handoff-compare GRADE=1200 (ula_1200)
+   abstract outline 159.516 x 222.48 um against 159.516 x 222.48 um
+   abstract pins 495 against 495
+   pin shapes compared 1553, pins that differ 0
+   SS: 1964 tables against 1964, 0 unmatched, 395 of another size, largest change +240.0 ps on axi_wr_wdata[16] from core_clk (rising_edge, cell_fall)
+   TT: 1964 tables against 1964, 0 unmatched, 379 of another size, largest change -148.6 ps on scan_out[4] from core_clk (rising_edge, rise_transition)
+   FF: 1964 tables against 1964, 0 unmatched, 403 of another size, largest change +95.7 ps on scan_out[6] from core_clk (rising_edge, rise_transition)
+   PASS views: same outline and pins, every arc in both releases
+
+
+   make handoff-check (ula)
+   PASS hand-off timing func SS: setup 46.5 ps (sign-off 46.5, -0.0), hold 25.4 ps (sign-off 25.4, -0.0)
+   PASS hand-off timing func TT: setup 184.5 ps (sign-off 184.5, -0.0), hold 17.1 ps (sign-off 17.1, +0.0)
+   PASS hand-off timing func FF: setup 240.7 ps (sign-off 240.7, -0.0), hold 10.4 ps (sign-off 10.4, +0.0)
+   PASS hand-off timing shift SS: setup 4484.9 ps (sign-off 4484.9, +0.0), hold 25.4 ps (sign-off 25.4, -0.0)
+   PASS hand-off timing shift TT: setup 4643.7 ps (sign-off 4643.7, -0.0), hold 17.1 ps (sign-off 17.1, +0.0)
+   PASS hand-off timing shift FF: setup 4729.2 ps (sign-off 4729.2, -0.0), hold 10.4 ps (sign-off 10.4, +0.0)
+   PASS hand-off ports SS: flat slack at every port in build/handoff_check/ports_SS.tsv
+   PASS hand-off model SS: 972 port figures, model at most 0.2 ps optimistic and 10.3 ps pessimistic, 2 under set_max_delay
+   PASS hand-off ports TT: flat slack at every port in build/handoff_check/ports_TT.tsv
+   PASS hand-off model TT: 972 port figures, model at most 0.1 ps optimistic and 9.7 ps pessimistic, 2 under set_max_delay
+   PASS hand-off ports FF: flat slack at every port in build/handoff_check/ports_FF.tsv
+   PASS hand-off model FF: 972 port figures, model at most 0.1 ps optimistic and 7.1 ps pessimistic, 2 under set_max_delay
+   PASS hand-off abstract pins: 493 signal pins (E M4 201, N M5 80, S M5 17, W M4 195), names, directions, edges, layers and shapes as in the DEF
+   PASS hand-off abstract obstructions: obstruction rectangles M1 23 M2 307 M3 3877 M4 3167 M5 3633 M6 3640 M7 1037, every shape of the layout on M1 to M7 under an obstruction or a pin
+   PASS hand-off abstract supply: VDD M8 20 M9 14, VSS M8 21 M9 15, the same stripes as the DEF's mesh and supply pins
+   hand-off checks: all passed
+
+   make handoff-check GRADE=1200 (ula_1200)
+   PASS hand-off timing func SS: setup 29.2 ps (sign-off 29.2, +0.0), hold 28.2 ps (sign-off 28.2, -0.0)
+   PASS hand-off timing func TT: setup 124.6 ps (sign-off 124.6, +0.0), hold 18.0 ps (sign-off 18.0, -0.0)
+   PASS hand-off timing func FF: setup 166.8 ps (sign-off 166.8, -0.0), hold 10.9 ps (sign-off 10.9, +0.0)
+   PASS hand-off timing shift SS: setup 4464.2 ps (sign-off 4464.2, -0.0), hold 28.2 ps (sign-off 28.2, -0.0)
+   PASS hand-off timing shift TT: setup 4625.9 ps (sign-off 4625.9, -0.0), hold 18.0 ps (sign-off 18.0, -0.0)
+   PASS hand-off timing shift FF: setup 4714.1 ps (sign-off 4714.1, -0.0), hold 10.9 ps (sign-off 10.9, +0.0)
+   PASS hand-off ports SS: flat slack at every port in build/handoff_check_1200/ports_SS.tsv
+   PASS hand-off model SS: 972 port figures, model at most 0.2 ps optimistic and 16.4 ps pessimistic, 2 under set_max_delay
+   PASS hand-off ports TT: flat slack at every port in build/handoff_check_1200/ports_TT.tsv
+   PASS hand-off model TT: 972 port figures, model at most 0.3 ps optimistic and 11.3 ps pessimistic, 2 under set_max_delay
+   PASS hand-off ports FF: flat slack at every port in build/handoff_check_1200/ports_FF.tsv
+   PASS hand-off model FF: 972 port figures, model at most 0.1 ps optimistic and 8.4 ps pessimistic, 2 under set_max_delay
+   PASS hand-off abstract pins: 493 signal pins (E M4 201, N M5 80, S M5 17, W M4 195), names, directions, edges, layers and shapes as in the DEF
+   PASS hand-off abstract obstructions: obstruction rectangles M1 23 M2 337 M3 3694 M4 2992 M5 3735 M6 3646 M7 1272, every shape of the layout on M1 to M7 under an obstruction or a pin
+   PASS hand-off abstract supply: VDD M8 20 M9 14, VSS M8 21 M9 15, the same stripes as the DEF's mesh and supply pins
+   hand-off checks: all passed
+
+In both grades the views reproduce sign-off's worst setup and hold in both
+modes at SS, TT and FF within 0.0 ps, so release 1.2's shift-mode setup miss
+at SS and TT (1.2 and 1.8 ps, H5) is settled: the constraints of one mode
+at one corner name the reference register that sign-off picks in its
+session of that corner. The models are at most 0.3 ps optimistic at any
+port. The largest model changes against release 1.2 are at the scan outputs
+and the AXI outputs, whose last stages are other cells in the new layouts.
