@@ -482,4 +482,4 @@ at SS and TT (1.2 and 1.8 ps, H5) is settled: the constraints of one mode
 at one corner name the reference register that sign-off picks in its
 session of that corner. The models are at most 0.3 ps optimistic at any
 port. The largest model changes against release 1.2 are at the scan outputs
-and the AXI outputs, whose last stages are other cells in the new layouts.
+and the AXI outputs; their cause was not read.
