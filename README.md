@@ -60,9 +60,12 @@ records, and `make signoff SIGNOFF_ARGS="-j 14 --release"` found every stage
 up to date, signed each grade off and ran the own checks on its database
 (`runs/release-2.0.rst`). Release 2.0 is commit 9466ff3; later commits
 change only documents, run records and the `pin-plan` make target. F18 and F17 are the
-`--record` runs of `ula` and `ula_1200` on the same databases, which wrote
-`runs/signoff.csv`; the release's `record` check compares with them. T17
-and T16 are the flow runs that built those databases. Power and IR drop are
+`--record` runs of `ula` and `ula_1200` at commit 6633e37 on the same
+databases, which wrote `runs/signoff.csv`; the release's `record` check
+compares with them. T17 (commit 6633e37) and T16 (commit 6574e43; grade
+1200's settings are unchanged at 6633e37, and the clone rebuilt the same DEF
+there) are the flow runs that built those databases. H6 is the hand-off
+run on F19's clone at commit 9466ff3. Power and IR drop are
 estimates: the memories have typical-only timing views and the power that
 the specification states.
 
