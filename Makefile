@@ -405,7 +405,7 @@ ci-signoff-1200:
 # after the flow are not tried
 ci:
 	@failed=""; \
-	for step in ci-signoff ci-signoff-1200 place equiv early check; do \
+	for step in ci-signoff ci-signoff-1200 check-error-order place equiv early check; do \
 	  case "$$failed" in *place*) echo "ci: $$step not run"; failed="$$failed $$step"; continue;; esac; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
@@ -435,7 +435,8 @@ NETSIM_FILES = $(CHECK_NETLIST) -f $(CELL_MODELS) $(wildcard tb/cells/*.v) $(wil
 SCAN_REPORT ?= $(FLOW)/reports/scan_order.txt
 SCAN_SHIFT_ARGS = $(shell awk '$$1 ~ /^[0-9]+$$/ { printf "+length%s=%s ", $$1, $$3 }' $(SCAN_REPORT)) \
   +flops=$(shell grep '^ *SDF' $(CHECK_NETLIST) | grep -vc ' spare_')
-OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins check-layers check-key-store
+OWN_CHECKS := check-scan-shift check-reset-x check-clock check-area check-pins check-layers check-key-store \
+  check-error-order
 
 # the verdict line of a check's log; a run without one fails
 verdict = status=$$?; grep -E '^(PASS|FAIL) ' $(1) || echo "FAIL no verdict in $(1)"; grep '^miss ' $(1); \
@@ -482,6 +483,15 @@ check-key-store:
 	@mkdir -p $(CHECK_LOGS)
 	@$(SIM_RUN) --threads 1 $(KEY_STORE_FILES) --top key_store_tb \
 	  > $(CHECK_LOGS)/key_store.log 2>&1; $(call verdict,$(CHECK_LOGS)/key_store.log)
+
+# the order of error causes for one descriptor, through the ports of the whole block. The RTL runs
+# with the memory macro and clock gate models, so it needs no layout either.
+ERROR_ORDER_FILES = $(RTL_FILES) $(wildcard tb/macros/*.v) $(wildcard tb/cells/*.v) tests/error_order_tb.sv
+
+check-error-order:
+	@mkdir -p $(CHECK_LOGS)
+	@$(SIM_RUN) --threads 1 $(ERROR_ORDER_FILES) --top error_order_tb \
+	  > $(CHECK_LOGS)/error_order.log 2>&1; $(call verdict,$(CHECK_LOGS)/error_order.log)
 
 # every check runs, and the target fails if any of them failed
 own-checks:

@@ -278,7 +278,8 @@ every figure of the plan against its run. The bridge, the reset cases, shift
 mode, the window, insertion, skew and hold were found sound (the bench's
 twelve runs pass at 0.8333 ns). The faults were in the clock schedule and the
 plan's figures (G1 to G8). Rows G9 and G10 were found later, by the fast
-grade's first full sign-off run (F14).
+grade's first full sign-off run (F14), row G11 by the search for G10's
+cause (run B1), and row G12 while its check was written (run C1).
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +336,17 @@ grade's first full sign-off run (F14).
      - The func round lists the cells and nets on its paths under a setup guard per grade (80 ps at 1200 MHz, none at 1066.67 MHz, whose func setup after the shift round was +44.7 ps in F13), and the shift round's hold repair leaves them as they are (``flow/eco.tcl``). ``make eco`` reports the final database in both modes, and that report is read for every grade before sign-off.
      - runs T16 and T17 (the flow's func report of the final database: +22.2 and +40.6 ps), and sign-off's ``slack`` of runs F17 to F19
    * - G10
-     - At 0.8333 ns no run of the locked testbench fails with the planted fault S2 (a descriptor committed in the cycle of the stop named as undispatched): ``errors,seed=2`` reaches no commit in the stop's cycle at that period. A first replacement, ``errors,seed=13``, passed on the RTL and on the synthesis netlist but failed on the routed netlist and on the RTL as sign-off reads it for mutants, at 83.5 us (``ERROR_CAUSE`` reads ``SPACE`` where the testbench expects ``COUNT``). Equivalence of the routed netlist with the RTL passes, so the difference lies in the simulations; its cause was not found.
+     - At 0.8333 ns no run of the locked testbench fails with the planted fault S2 (a descriptor committed in the cycle of the stop named as undispatched): ``errors,seed=2`` reaches no commit in the stop's cycle at that period. A first replacement, ``errors,seed=13``, passed on the RTL and on the synthesis netlist but failed on the routed netlist and on the RTL as sign-off reads it for mutants, at 83.5 us (``ERROR_CAUSE`` reads ``SPACE`` where the testbench expects ``COUNT``). Equivalence of the routed netlist with the RTL passes. The cause was found later (run B1): the two models draw different traffic from the same seed, and in the draw of these two the block of the ``COUNT`` case leaves 104 bytes where that case's subPDU needs 105, so the descriptor meets ``SPACE`` as well, which the walker takes first (row G11).
      - moderate
      - The fast grade's design file runs ``errors,seed=24`` in place of ``errors,seed=2`` (sign-off's design check allows twelve runs), which passes on the RTL, on the RTL as read for mutants and on both netlists from every start, and fails at 6.7 us with the fault planted and at 6.8 us with the other S2 fault (``ERROR_BLOCK`` following the latest failed block); ``signoff/ula_1200.toml`` names that run for both. Seed 13 is listed in the README as a weakness.
      - ``faults`` of ``ula_1200`` (s2_error_slot_dispatched, s2_error_block_latest); ``gatesim`` and ``mutants`` of runs F16 and F17
+   * - G11
+     - The specification did not say which cause a descriptor takes when it meets several conditions. The testbench's ``COUNT`` case fills a 500-byte block with up to two random subPDUs and then adds a 100-byte subPDU of a bearer whose ``COUNT`` is 0xFFFFFFFF; one of 400 seeds at 0.8333 ns and none of 400 at 0.9375 ns left too little room for it on the RTL (``errors,seed=355`` at 0.8333 ns: 89 bytes left, 105 needed), and the testbench then expects ``COUNT`` where the walker reports ``SPACE``. The draw also changes with the compiled model, which points to one random sequence shared by the testbench's processes in the simulator: ``errors,seed=13`` drew such a block in the flattened RTL and in the routed netlist, and passed when a port monitor was bound to the same flattened RTL (run B1).
+     - moderate
+     - The interface specification (Errors) gives the order of the causes for one descriptor, which the walker follows: the descriptor's own fields, then ``SEQUENCE`` for a block descriptor, then for a subPDU ``OFFSET``, ``SEQUENCE``, ``BEARER``, ``LENGTH`` of the MAC SDU, ``SPACE`` and ``COUNT``. The design is unchanged. The locked testbench keeps its expectation, so a seed that draws such a block fails; seeds 13 and 355 are listed in the README.
+     - ``make check-error-order`` (``tests/error_order_tb.sv``: each pair of conditions on one descriptor, run C1); ``errors,seed=355`` on the RTL (run B1)
+   * - G12
+     - The replay steps after an error stop wrote ``RING_NEXT`` to the failed block's descriptor before clearing ``CONTROL``. With ``ENABLE`` still 1 that write is ignored, so software that followed them would resume after the stopping descriptor and never write the failed block again.
+     - moderate
+     - The steps clear ``CONTROL`` first (the interface specification, Errors). The design is unchanged.
+     - the testbench's ``errors`` run, whose replays after ``DATA_READ`` and ``WRITE`` errors clear ``CONTROL`` first, and the ``stop`` run's check that a ``RING_NEXT`` write while enabled is ignored (run F19)

@@ -600,15 +600,33 @@ its own block failed.
      - ``SEQUENCE``
      - A subPDU arrives with no open block, or a block descriptor arrives while one is open.
 
+A descriptor that meets several conditions stops the ring with one cause, the
+first in this order:
+
+#. The descriptor's own fields: ``KIND``, ``FRAGMENTS``, or ``LENGTH`` for a
+   fragment of length 0 or past the top of the address space. At most one of
+   these can apply to one descriptor.
+#. For a block descriptor, ``SEQUENCE`` while a block is open.
+#. For a subPDU, in turn: ``OFFSET``, ``SEQUENCE`` with no open block,
+   ``BEARER``, ``LENGTH`` for a MAC SDU over 65,535 bytes, ``SPACE`` and
+   ``COUNT``.
+
+For example, a subPDU of a bearer whose ``COUNT`` is 0xFFFFFFFF that does not
+fit in the block's remaining space stops the ring with ``SPACE``, and one of a
+disabled bearer with a cipher offset beyond its packet stops it with
+``OFFSET``.
+
 For cause 2 or 3 dispatch stops at the next descriptor boundary, which can lie
 several descriptors past the failed block: all dispatched descriptors finish
 and their blocks complete (each failed block counted in ``BLOCKS_FAILED``).
 Descriptors of blocks after the failed one have already consumed ``COUNT``
 values and RLC sequence numbers. To replay, software reads the
-``ERROR_BLOCK`` number, takes from its own records the ``COUNT`` and sequence
-number that the failed block's first subPDU of each bearer was given, commits
-them to the contexts while ``IDLE`` is 1, writes ``RING_NEXT`` to the failed
-block's descriptor, clears ``CONTROL`` and sets ``ENABLE``. Blocks are
+``ERROR_BLOCK`` number, clears ``CONTROL``, takes from its own records the
+``COUNT`` and sequence number that the failed block's first subPDU of each
+bearer was given, commits them to the contexts while ``IDLE`` is 1, writes
+``RING_NEXT`` to the failed block's descriptor and sets ``ENABLE``.
+``CONTROL`` must be cleared first, because a write to ``RING_NEXT`` while
+``ENABLE`` is 1 is ignored. Blocks are
 completed in order, so the block numbers of completions identify the
 descriptors.
 

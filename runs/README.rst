@@ -550,3 +550,23 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``handoff.rst``
+   * - B1
+     - 9466ff3
+     - ``+test=errors`` of the testbench at 0.8333 ns on the models that sign-off built for ``ula_1200``: seed 13 fails at 83,493 ns on the routed netlist and the flattened RTL and passes on the RTL, the synthesis netlist and the flattened RTL with a port monitor bound to it; its ``COUNT`` case drew a block with 104 bytes of room for a 105-byte subPDU, which the walker stops with ``SPACE``. On the RTL, seeds 1 to 400 fail once at 0.8333 ns (seed 355, 89 bytes of room) and never at 0.9375 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``error-order.rst``
+   * - C1
+     - 9466ff3 (RTL)
+     - ``make check-error-order``, a testbench written from the interface specification: 35 descriptors meeting one to four error conditions each, every cause and ``ERROR_SLOT`` as the specification orders them; it fails 2 cases on a copy of the RTL that tests ``COUNT`` ahead of ``SPACE``. Writing it found the replay steps' order fault (review row G12)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``error-order.rst``

@@ -53,6 +53,9 @@ kept.
    * - ``make check-key-store``
      - slot 6 always reads as free (planted fault ``key_store_slot_refilled``); separately, a command waiting at a commit no longer marks its slot unshared
      - ``FAIL key store: command 30 took slot 6, held by command 26 of another key``; ``FAIL key store: command 90 took slot 4, held by command 85 of another key``
+   * - ``make check-error-order``
+     - a copy of the RTL whose walker tests ``COUNT`` ahead of ``SPACE``
+     - ``FAIL error_order: 2 of 35 cases failed (cases 0 3)``, with ``case 0: stopped with COUNT (10) at slot 2, expected SPACE (8) at slot 2`` and the same at slot 23 for case 3
 
 Two gaps were seen. The global-placement grid check, which runs in the grid
 checker's floorplan mode, does not notice missing M1 or M2 rails. Sign-off's

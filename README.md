@@ -246,7 +246,8 @@ The test command, also run by continuous integration:
 It runs the testbench with coverage and mutants (`signoff run
 signoff/ula.toml --only lock,design,bench,coverage,mutants`), the fast
 grade's lock, design and bench at 0.8333 ns (`signoff run
-signoff/ula_1200.toml --only lock,design,bench`), synthesis and the flow of
+signoff/ula_1200.toml --only lock,design,bench`), the order of error causes
+on the RTL (`make check-error-order`), synthesis and the flow of
 the 1066.67 MHz grade through detailed placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, broken
 supplies), equivalence of the placed netlist with the RTL, `signoff run
@@ -328,6 +329,7 @@ GRADE=1066` and `GRADE=1200`).
 | routing layers | `make check-layers` | highest signal layer M7 (2,105 nets on it) | highest signal layer M7 (2,367 nets on it) |
 | floorplan, scan and spare targets at placement (CI) | `make check-placement` | utilization, keep-outs, pin sides, macro orientation, chains, 48 spare tiles complete and tied | the same |
 | key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and a core reset | `make check-key-store` | 20,040 commands, 10,900 hits, 4,223 waits, 1,564 commits | the same (RTL) |
+| the cause that a descriptor meeting several error conditions takes, and its `ERROR_SLOT`, through the block's ports | `make check-error-order` | 35 cases, each pair in the order of the interface specification (C1) | the same (RTL) |
 
 ## Documents
 
@@ -378,13 +380,16 @@ target covers:
   kept 3,199. This was read on a scratch copy of the testbench with scaled
   latencies; no run of the project repeats it, and the locked testbench
   cannot (review row G2, `doc/speed_1200.rst`).
-- At 0.8333 ns the run `errors,seed=13` passes on the RTL and on the
-  synthesis netlist, and fails at 83.5 us on the routed netlist and on the
-  RTL as sign-off reads it for mutants (`ERROR_CAUSE` reads `SPACE` where
-  the testbench expects `COUNT`; run F14). Equivalence of the routed netlist
-  with the RTL passes, so the difference lies in the simulations; its cause
-  was not found, and the run is not in the fast grade's list (review row
-  G10).
+- The testbench's `COUNT` error case can draw a block that leaves too little
+  room for its subPDU, which then meets `SPACE` as well. The walker takes
+  `SPACE` first, as the interface specification now states (Errors), and the
+  testbench expects `COUNT`, so such a draw fails: `errors,seed=355` at
+  0.8333 ns on the RTL (one of 400 seeds; none of 400 at 0.9375 ns), and
+  `errors,seed=13` at 0.8333 ns on the routed netlist and the flattened RTL
+  that sign-off builds for mutants. The draw changes with the compiled model,
+  so a later netlist can draw such a block in a run that passes today. The
+  order of the causes is checked by `make check-error-order` (run C1); the
+  fast grade runs `errors,seed=24` (review rows G10 and G11, run B1).
 - The ECO stage's shift round cannot see func timing. In the fast grade it
   leaves alone the cells and nets of func paths under 80 ps of setup slack,
   in the slower grade none; a path above the guard can still lose about
