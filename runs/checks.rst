@@ -57,9 +57,54 @@ kept.
      - a copy of the RTL whose walker tests ``COUNT`` ahead of ``SPACE``
      - ``FAIL error_order: 2 of 35 cases failed (cases 0 3)``, with ``case 0: stopped with COUNT (10) at slot 2, expected SPACE (8) at slot 2`` and the same at slot 23 for case 3
 
-Two gaps were seen. The global-placement grid check, which runs in the grid
+One gap was seen. The global-placement grid check, which runs in the grid
 checker's floorplan mode, does not notice missing M1 or M2 rails. Sign-off's
-grid check reads the finished grid. The key store's unit testbench resets the
-store in mid-traffic, but no fault that misbehaves only across that reset was
-seen to fail: a users count left uncleared by reset is caught only in the
-first cycle, where it starts unknown.
+grid check reads the finished grid.
+
+Reset faults of the key store
+-----------------------------
+
+The key store's unit testbench used to hold its inputs low through each
+mid-traffic reset, and the rows kept their keys across it. Six faults that
+misbehave only across a reset, each given a known start value so that the
+first cycle does not show them, were tried on copies of the RTL. A users
+count left uncleared was caught already, since every slot was held at every
+reset. The others passed: reset losing to a take, release or fill in the
+same cycle (users count, sharing flag, a post's wait at a commit), and the
+sharing flag or the wait flag not cleared at all. The sharing flag was set at
+two of the four resets, but with unchanged keys a stale share returned the
+right key, and no post was waiting at a commit when a reset came.
+
+The testbench now keeps the walker's post and the unit's last block up
+through a four-cycle reset, fills a slot or commits in its last cycle, gives
+every row a new key after it, and posts eight rows twice with the unit
+releasing nothing: the first eight must take the eight slots at once and the
+second eight must share them. Every fault copy fails on seeds 1 to 60 and the
+RTL passes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Before
+     - After
+   * - users count not cleared by reset
+     - FAIL ``slot 0 counts 1 users, 0 commands hold it``
+     - the same
+   * - users count cleared after a take or release in the same cycle
+     - PASS
+     - FAIL ``slot 0 counts 1 users, 0 commands hold it``
+   * - sharing flag not cleared by reset, or cleared after a commit or fill
+     - PASS (10,896 hits against 10,900)
+     - FAIL ``command 5003 read key 0000017d...7a26 bearer 30 from slot 0, posted with key 0000017e...567c bearer 28``
+   * - a post's wait at a commit not cleared by reset, or cleared after a take or commit
+     - PASS
+     - FAIL ``row 6 waited in the burst after reset 2, 8 slots held``
+   * - planted fault ``key_store_slot_refilled``
+     - FAIL ``command 30 took slot 6, held by command 26 of another key``
+     - the same
+
+The RTL: ``PASS key store: 20076 commands, 11223 hits, 3683 waits, 1419
+commits`` (0.3 s). The slot's key, bearer and row have no reset, and need
+none because the sharing flag and the users count guard them, so leaving
+them uncleared is no fault.

@@ -51,6 +51,12 @@ once at 0.8333 ns (seed 355, the same message at 83,889 ns) and never at
 0.9375 ns. Equal stimulus gives equal results in every model, as sign-off's
 equivalence checks show.
 
+The testbench's other descriptor-error cases were read for the same
+overlap. In each of them either no second condition can arise or the
+expected cause comes first in the walker's order (a disabled bearer's
+subPDU, for example, is stopped with ``BEARER`` whatever room is left), so
+only the ``COUNT`` case depends on the draw.
+
 The specification did not say which cause such a descriptor takes. The
 interface specification (Errors) now gives the order that the walker
 follows, and ``tests/error_order_tb.sv`` checks it (C1). The locked

@@ -6,6 +6,7 @@ module key_store_tb;
   localparam int ROUNDS = 4;
   localparam int ROUND_COMMANDS = 5000;
   localparam int PHASE_CYCLES = 300;
+  localparam int RESET_CYCLES = 4;
   localparam int FILL_CYCLES = 20000;
   localparam int LIMIT_CYCLES = 1000000;
 
@@ -52,6 +53,7 @@ module key_store_tb;
   command_t queue [$];
   command_t current;
   bit       busy = 1'b0;
+  bit       hold_unit = 1'b0;
   int       issued;
 
   // slot contents: the row and the key's epoch, -1 when cleared by reset
@@ -143,6 +145,17 @@ module key_store_tb;
     return count;
   endfunction
 
+  // held slots that a post of their row may still share
+  function automatic int shared_slots();
+    int count = 0;
+    for (int slot = 0; slot < KEY_SLOTS; slot++) begin
+      if (users(slot) > 0 && slot_epoch[slot] == epoch) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void new_phase();
     rows = $urandom_range(3) == 0 ? $urandom_range(ROWS, 1) : $urandom_range(ROWS, 9);
     post_percent = $urandom_range(100, 20);
@@ -167,7 +180,7 @@ module key_store_tb;
     end
 
     // keystream unit
-    issue = busy && $urandom_range(99) < issue_percent;
+    issue = busy && !hold_unit && $urandom_range(99) < issue_percent;
     last = issue && issued + 1 == current.blocks;
     if (busy) begin
       use_slot = current.slot;
@@ -285,39 +298,88 @@ module key_store_tb;
     end
   endtask
 
-  // core reset with traffic in flight, then eight new rows that must fill eight slots at once
+  // core reset with traffic in flight, then eight rows that must take the eight slots at once and
+  // share them when posted again
   task automatic core_reset();
+    bit chosen [ROWS];
     int rest [$];
+    int order [$];
+    int again [$];
 
+    // the post in flight, then the rows the store holds, shared ones first
+    order.push_back(post_row);
+    for (int slot = 0; slot < KEY_SLOTS; slot++) begin
+      if (users(slot) > 0 && slot_epoch[slot] == epoch) begin
+        order.push_back(slot_row[slot]);
+      end
+    end
+    for (int slot = 0; slot < KEY_SLOTS; slot++) begin
+      if (users(slot) > 0) begin
+        order.push_back(slot_row[slot]);
+      end
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      rest.push_back(row);
+    end
+    rest.shuffle();
+    order = {order, rest};
+
+    // The walker's post and the unit's last block stay up through the reset, since the store must
+    // come out empty whatever its ports saw while in reset. The last reset cycle fills a slot on
+    // even resets and brings a commit with the post held off on odd ones. The cycle before it
+    // takes nothing, so the post cannot share a slot filled in reset.
+    for (int index = 0; index < RESET_CYCLES; index++) begin
+      @(negedge clk);
+      reset = 1'b1;
+      post_valid = 1'b1;
+      use_slot = 3'($urandom);
+      use_last = 1'b1;
+      if (index < RESET_CYCLES - 2) begin
+        cmd_ready = $urandom_range(1);
+      end else begin
+        cmd_ready = index == RESET_CYCLES - 1 && resets % 2 == 0;
+      end
+      commit = index == RESET_CYCLES - 1 && resets % 2 == 1;
+    end
     @(negedge clk);
-    reset = 1'b1;
+    reset = 1'b0;
     post_valid = 1'b0;
-    commit = 1'b0;
     use_last = 1'b0;
+    commit = 1'b0;
     pending = 1'b0;
-    repeat (2) @(posedge clk);
     queue.delete();
     busy = 1'b0;
     for (int slot = 0; slot < KEY_SLOTS; slot++) begin
       slot_row[slot] = -1;
       slot_epoch[slot] = -1;
     end
-    @(negedge clk);
-    reset = 1'b0;
     resets++;
 
-    for (int row = 0; row < ROWS; row++) begin
-      rest.push_back(row);
+    // Every row takes a new key, as if its context had been committed during the reset. A slot
+    // kept from before the reset then returns a key that no command was posted with.
+    epoch++;
+    new_keys();
+
+    // eight rows, then the same rows again, while the unit releases nothing
+    foreach (order[index]) begin
+      if (!chosen[order[index]] && burst.size() < KEY_SLOTS) begin
+        chosen[order[index]] = 1'b1;
+        burst.push_back(order[index]);
+      end
     end
-    rest.shuffle();
-    for (int index = 0; index < KEY_SLOTS; index++) begin
-      burst.push_back(rest[index]);
-    end
+    again = burst;
+    again.shuffle();
+    burst = {burst, again};
     traffic = 1'b0;
     commits_on = 1'b0;
+    hold_unit = 1'b1;
     while (burst.size() > 0 || pending) begin
       cycle();
     end
+    if (held_slots() != KEY_SLOTS) begin
+      fail($sformatf("%0d slots held after the rows of reset %0d", held_slots(), resets));
+    end
+    hold_unit = 1'b0;
     traffic = 1'b1;
     commits_on = 1'b1;
   endtask
@@ -344,12 +406,13 @@ module key_store_tb;
         cycle();
       end
 
-      // many rows and a slow unit until every slot is held and a post waits
+      // many rows and a slow unit until every slot is held, one of them still shared, and a post
+      // waits
       rows = ROWS;
       post_percent = 100;
       issue_percent = 10;
       most_blocks = 8;
-      while (!(held_slots() == KEY_SLOTS && pending && queue.size() > 0)) begin
+      while (!(held_slots() == KEY_SLOTS && shared_slots() > 0 && pending && queue.size() > 0)) begin
         waited++;
         if (waited > FILL_CYCLES) begin
           fail($sformatf("store not full after %0d cycles of round %0d", FILL_CYCLES, round));

@@ -328,7 +328,7 @@ GRADE=1066` and `GRADE=1200`).
 | pin sides | `make check-pins` | 493 signal pins on their interface edges | the same |
 | routing layers | `make check-layers` | highest signal layer M7 (2,105 nets on it) | highest signal layer M7 (2,367 nets on it) |
 | floorplan, scan and spare targets at placement (CI) | `make check-placement` | utilization, keep-outs, pin sides, macro orientation, chains, 48 spare tiles complete and tied | the same |
-| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and a core reset | `make check-key-store` | 20,040 commands, 10,900 hits, 4,223 waits, 1,564 commits | the same (RTL) |
+| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and core resets with traffic through them | `make check-key-store` | 20,076 commands, 11,223 hits, 3,683 waits, 1,419 commits | the same (RTL) |
 | the cause that a descriptor meeting several error conditions takes, and its `ERROR_SLOT`, through the block's ports | `make check-error-order` | 35 cases, each pair in the order of the interface specification (C1) | the same (RTL) |
 
 ## Documents
@@ -415,9 +415,6 @@ target covers:
   plan's two beats, run S3). The interface holds `axi_rd_rready` high, so
   every ring beat in flight must have its words reserved, and eight four-beat
   fetches are in flight over the 256-cycle round trip.
-- The key store's unit testbench resets the store in mid-traffic, but no
-  fault that misbehaves only across that reset was seen to fail
-  (`runs/checks.rst`).
 - The key reaches the AES units' first round key through the key store's
   eight-way select, a path that release 1.0 did not have. The AES key
   schedule loop class is at +84.7 ps in the slower grade and
