@@ -570,3 +570,13 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``error-order.rst``
+   * - F20
+     - 34daef6
+     - release run repeated at the head of main, in a fresh clone beside the project with no build folder: ``make gds`` for both grades (the same DEFs as F19), then ``make signoff SIGNOFF_ARGS="-j 14 --release"`` (79 min): SIGNOFF PASS on ``ula`` and on ``ula_1200``, 30 checks passed in each, 25 of 25 planted faults caught, ``record`` 19 of 19, every figure equal to F19's; own checks passed on both databases, the error-order and the strengthened key store checks included
+     - +46.5, +29.2 (sign-off)
+     - 0
+     - +10.4, +10.9 (sign-off)
+     - 0
+     - 0
+     - 11,426.3, 11,465.3
+     - ``release-2.0.rst``

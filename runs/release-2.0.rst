@@ -84,3 +84,37 @@ release 1.2's (outline, and all 493 signal pins with their layers and
 shapes), every timing arc of release 1.2's models is in each grade's, and
 ``make handoff-check`` passed every item for both grades, flat timing of the
 views within 0.0 ps of sign-off in both modes at SS, TT and FF.
+
+Release run at commit 34daef6 (F20)
+-----------------------------------
+
+The commits after 9466ff3 add the error-order check (``make
+check-error-order``, in CI and the own checks) and strengthen the key store's
+check, and change documents and records; the RTL, the flow and the sign-off
+configurations are release 2.0's. The release run was repeated on them in a
+fresh clone of commit 34daef6 beside the project with no build folder:
+``make gds GRADE=1066`` and ``make gds GRADE=1200`` side by side (10 min),
+then ``make signoff SIGNOFF_ARGS="-j 14 --release"`` (79 min).
+
+.. code-block:: text
+
+   F20, signoff/ula.toml --release
+       PASS  faults       25 of 25 items passed, 409 s
+       PASS  record       19 of 19 items passed, 0 s
+       SIGNOFF PASS ula: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+       PASS key store: 20076 commands, 11223 hits, 3683 waits, 1419 commits
+       PASS error_order: 35 cases
+       own checks: all passed
+   F20, signoff/ula_1200.toml --release
+       PASS  faults       25 of 25 items passed, 506 s
+       PASS  record       19 of 19 items passed, 0 s
+       SIGNOFF PASS ula_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+       PASS key store: 20076 commands, 11223 hits, 3683 waits, 1419 commits
+       PASS error_order: 35 cases
+       own checks: all passed
+       signoff: every grade passed
+
+Both DEFs equal F19's (same MD5 without their header lines), and every
+figure of both reports equals F19's except the RTL simulation's run time.
+The hand-off views were not built again, since they follow from the same
+databases (H6).

@@ -58,8 +58,12 @@ build folder: `make gds` built both grades from the RTL at commit 6633e37,
 the clone was brought forward to commit 9466ff3, which adds only the
 records, and `make signoff SIGNOFF_ARGS="-j 14 --release"` found every stage
 up to date, signed each grade off and ran the own checks on its database
-(`runs/release-2.0.rst`). Release 2.0 is commit 9466ff3; later commits
-change only documents, run records and the `pin-plan` make target. F18 and F17 are the
+(`runs/release-2.0.rst`). Release 2.0 is commit 9466ff3. Later commits add
+the error-order check and strengthen the key store's check, and change
+documents, run records and the `pin-plan` make target. F20 repeated the
+release run at commit 34daef6 in a fresh clone: the same DEFs, SIGNOFF PASS
+with `--release` on both configurations with every figure equal to F19's,
+and the own checks passed, the two new ones included. F18 and F17 are the
 `--record` runs of `ula` and `ula_1200` at commit 6633e37 on the same
 databases, which wrote `runs/signoff.csv`; the release's `record` check
 compares with them. T17 (commit 6633e37) and T16 (commit 6574e43; grade
