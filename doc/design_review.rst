@@ -279,7 +279,9 @@ mode, the window, insertion, skew and hold were found sound (the bench's
 twelve runs pass at 0.8333 ns). The faults were in the clock schedule and the
 plan's figures (G1 to G8). Rows G9 and G10 were found later, by the fast
 grade's first full sign-off run (F14), row G11 by the search for G10's
-cause (run B1), and row G12 while its check was written (run C1).
+cause (run B1), row G12 while its check was written (run C1), and rows G13
+to G17 by a read of the interface specification against the register bank,
+the bridge and the walker, each shown by simulation or by the code (run B2).
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +352,28 @@ cause (run B1), and row G12 while its check was written (run C1).
      - moderate
      - The steps clear ``CONTROL`` first (the interface specification, Errors). The design is unchanged.
      - the testbench's ``errors`` run, whose replays after ``DATA_READ`` and ``WRITE`` errors clear ``CONTROL`` first, and the ``stop`` run's check that a ``RING_NEXT`` write while enabled is ignored (run F19)
+   * - G13
+     - A ``CTX_COMMAND`` commit whose access meets a core reset is repeated after the reset, as the register port repeats every access under way, but the reset has cleared ``CTX_DATA0`` to ``CTX_DATA7``. With the reset 0 or 1 reg_clk cycles after ``reg_req`` rose, bearer row 5 read all zeros afterwards (disabled, key 0); at 2 cycles the commit was acknowledged during the reset and not carried out; at 3 it was carried out.
+     - serious
+     - The interface specification (Core reset alone) and the integration notes state it, and software writes the staging words again and repeats the command after such a reset. The design is unchanged, since every register takes its reset value and every access under way is repeated by rule. Staging words without a reset, or a command that is not repeated, would remove the hazard in a later change; the README lists it.
+     - run B2 (a scratch simulation of the block through its ports, not kept)
+   * - G14
+     - The replay steps read ``ERROR_BLOCK`` at the stop, but it is set only when the failed block completes: with slow write responses it read 0 at the stop and 2 once ``IDLE`` was 1. Clearing ``CONTROL`` before ``IDLE`` let a later write error of a block in flight stop the ring again (``ERROR_CAUSE`` 3), and ``ENABLE`` could then not be set.
+     - serious
+     - The replay waits for ``IDLE`` before reading ``ERROR_BLOCK`` and clearing ``CONTROL``. The specification states that an error after ``STOPPED`` has been cleared stops the ring again, also while ``ENABLE`` is 0, and when ``ERROR_BLOCK`` is set and re-armed. The design is unchanged.
+     - run B2; the testbench's ``errors`` run replays only after the ring has settled
+   * - G15
+     - ``RING_NEXT`` and ``RING_POSTED`` take any value, and the ring's base and size take writes at any time. With ``RING_SLOTS`` 8, ``RING_NEXT`` 10 and ``RING_POSTED`` 12, the block fetched slots 10 and 11, past the end of the ring. The specification set no limit.
+     - moderate
+     - The specification and the integration notes state the limits for software. The design does not check them, and the README lists that.
+     - run B2
+   * - G16
+     - The specification gave ``irq`` 3 to 4 reg_clk cycles plus one core_clk cycle after a change. Over 48 edges it followed in 8.98 to 12.92 ns, which is 2 to 3 reg_clk cycles plus one core_clk cycle, since the synchronizer's first stage samples within one cycle.
+     - minor
+     - The specification gives 2 to 3 reg_clk cycles.
+     - run B2
+   * - G17
+     - Outcomes that software or a verifier needs were unstated: ``ENABLE`` stays 1 after an error stop, an event in the cycle of a clearing write to ``IRQ_STATUS`` leaves its bit set, a ``CTX_COMMAND`` write while ``CTX_BUSY`` is 1 is ignored, a read command's words replace staging words written meanwhile, ``CTX_COMMAND`` reads 0, and a read repeated after a core reset returns the value after the reset, not the same value. A note on a core reset stood under the register reset.
+     - minor
+     - Each is stated in the interface specification, and the note is moved to Core reset alone.
+     - run B2 (the first by simulation, the others by reading the register bank)

@@ -270,7 +270,14 @@ Software
 - After an error stop, replay from the failed block as described in
   :doc:`interface` (Errors).
 - After a core reset alone, program the ring again. Context memory contents
-  survive the reset.
+  survive the reset, but a context command that met the reset is carried out
+  from cleared staging words or not at all: write the staging words again and
+  repeat the command (:doc:`interface`, Core reset alone).
+- After an error stop, wait for ``IDLE`` before reading ``ERROR_BLOCK`` and
+  clearing ``CONTROL``.
+- Write ``RING_NEXT`` and ``RING_POSTED`` with values below ``RING_SLOTS``,
+  and the ring's base and size only while ``ENABLE`` is 0 and ``IDLE`` is 1.
+  The block does not check them.
 - Set ``POLL`` in a subPDU's descriptor when the RLC transmitter's poll
   conditions ask for a poll (TS 38.322, clause 5.3.3), and only on release 1.2
   or later. Leave it 0 otherwise, including on unacknowledged-mode bearers.

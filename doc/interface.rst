@@ -232,8 +232,8 @@ Registers
 
 Every register is 32 bits wide and lives in the core domain. Reserved bits
 read as 0 and ignore writes. An address with no register reads 0 and ignores
-writes. No read has a side effect, so an access that is repeated after a core
-reset (see Resets) returns the same value.
+writes. No read has a side effect, so a read that is repeated after a core
+reset (see Resets) is harmless. It returns the value after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ reset (see Resets) returns the same value.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - Bit 0 ``DONE``: a transport block completed. Bit 1 ``ERROR``: the ring stopped on an error. Write 1 to clear.
+     - Bit 0 ``DONE``: a transport block completed. Bit 1 ``ERROR``: the ring stopped on an error. Write 1 to clear. An event in the cycle of a write that clears its bit leaves the bit set.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -318,7 +318,7 @@ reset (see Resets) returns the same value.
      - ``ERROR_BLOCK``
      - RO
      - 0
-     - The ``BLOCKS_DONE`` value that the first failed block received at its completion, minus one (its block number).
+     - The ``BLOCKS_DONE`` value that the first failed block received at its completion, minus one (its block number). The first failed block is the first to complete with failed status after a reset or after the last write of 0 to ``CONTROL``. The value is set at that completion and held until the next such completion.
    * - 0x040 to 0x05C
      - ``CTX_DATA0`` to ``CTX_DATA7``
      - RW
@@ -328,28 +328,33 @@ reset (see Resets) returns the same value.
      - ``CTX_COMMAND``
      - WO
      -
-     - Bits 5:0 bearer index, bit 8 ``WRITE``. A write starts a context read (``WRITE`` 0) or commit (``WRITE`` 1).
+     - Bits 5:0 bearer index, bit 8 ``WRITE``. A write starts a context read (``WRITE`` 0) or commit (``WRITE`` 1). A write while ``CTX_BUSY`` is 1 is ignored, and the words of a read replace any staging word written before the read completes. Reads return 0.
 
 ``RING_POSTED``, ``RING_NEXT`` and ``RING_SLOTS`` count 16-byte slots from the
 ring base. Slot ``n`` is at byte address ``RING_BASE + 16n``. The slot after
-``RING_SLOTS - 1`` is 0.
+``RING_SLOTS - 1`` is 0. ``RING_NEXT`` and ``RING_POSTED`` must be written with
+values below ``RING_SLOTS``. Other values are taken as written, and the walker
+then fetches past the end of the ring. ``RING_BASE_LO``, ``RING_BASE_HI`` and
+``RING_SLOTS`` take a write at any time and are used from the next fetch, so
+software writes them only while ``ENABLE`` is 0 and ``IDLE`` is 1.
 
 Clearing ``ENABLE`` while the ring runs is an orderly stop. Dispatch goes on
 until the transport block that is open has dispatched its last subPDU, then
 stops before the next block descriptor. Every read and write already issued
 completes, and ``IDLE`` then reads 1. If the open block's remaining
 descriptors are not posted, the stop waits for them. Setting ``ENABLE`` again
-resumes at ``RING_NEXT``. Setting ``ENABLE`` while ``STOPPED`` is 1 has no
-effect; ``STOPPED`` and ``ERROR_CAUSE`` are cleared by writing 0 to
-``CONTROL`` and are then held at 0 until an error.
+resumes at ``RING_NEXT``. An error stop leaves ``ENABLE`` at 1, so
+``CONTROL`` reads 1 while ``STOPPED`` is 1. Setting ``ENABLE`` while
+``STOPPED`` is 1 has no effect. ``STOPPED`` and ``ERROR_CAUSE`` are cleared by
+writing 0 to ``CONTROL`` and are then held at 0 until an error.
 
 Interrupt
 ~~~~~~~~~
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its bit in
 ``IRQ_ENABLE``. The level is carried to reg_clk by a two-flop synchronizer and
-a register, so ``irq`` follows a change in 3 to 4 reg_clk cycles plus one
-core_clk cycle. One completion is enough to raise it.
+a register, so ``irq`` follows a change of ``IRQ_STATUS`` or ``IRQ_ENABLE``
+in 2 to 3 reg_clk cycles plus one core_clk cycle. One completion is enough to raise it.
 
 Descriptor ring
 ---------------
@@ -557,8 +562,10 @@ An error stops the ring. Dispatch stops before the descriptor named in
 ``ERROR_SLOT``; every descriptor before it has been dispatched and runs to
 its end. The transport block that is open when dispatch stops is closed at
 once with padding and completed as failed. ``ERROR_CAUSE`` takes the first
-cause, ``STOPPED`` and ``IRQ_STATUS.ERROR`` are set. A later error only marks
-its own block failed.
+cause, ``STOPPED`` and ``IRQ_STATUS.ERROR`` are set. While ``STOPPED`` is 1, a
+later error only marks its own block failed. An error after ``STOPPED`` has
+been cleared stops the ring again with its own cause, also while ``ENABLE``
+is 0.
 
 .. list-table::
    :header-rows: 1
@@ -620,13 +627,16 @@ For cause 2 or 3 dispatch stops at the next descriptor boundary, which can lie
 several descriptors past the failed block: all dispatched descriptors finish
 and their blocks complete (each failed block counted in ``BLOCKS_FAILED``).
 Descriptors of blocks after the failed one have already consumed ``COUNT``
-values and RLC sequence numbers. To replay, software reads the
-``ERROR_BLOCK`` number, clears ``CONTROL``, takes from its own records the
-``COUNT`` and sequence number that the failed block's first subPDU of each
-bearer was given, commits them to the contexts while ``IDLE`` is 1, writes
+values and RLC sequence numbers. To replay, software waits until ``IDLE``
+reads 1, reads the ``ERROR_BLOCK`` number, clears ``CONTROL``, takes from its
+own records the ``COUNT`` and sequence number that the failed block's first
+subPDU of each bearer was given, commits them to the contexts, writes
 ``RING_NEXT`` to the failed block's descriptor and sets ``ENABLE``.
-``CONTROL`` must be cleared first, because a write to ``RING_NEXT`` while
-``ENABLE`` is 1 is ignored. Blocks are
+``ERROR_BLOCK`` is valid only once the failed block has completed, and
+``CONTROL`` is cleared only after ``IDLE`` reads 1, because an error of a
+block still in flight would otherwise set ``STOPPED`` again. ``CONTROL`` is
+cleared before ``RING_NEXT`` is written, because a write to ``RING_NEXT``
+while ``ENABLE`` is 1 is ignored. Blocks are
 completed in order, so the block numbers of completions identify the
 descriptors.
 
@@ -656,16 +666,24 @@ after it. Every register returns to its reset value. Context memory contents
 survive. A register request pending or first made during the core reset gets
 no acknowledge until the reset ends; it is then carried out, and an access
 that was under way when the reset came is carried out again (writes are
-repeated with the same data). Software must then program the ring again.
+repeated with the same data). An acknowledge already under way when the
+reset starts can still rise in its first three reg_clk cycles. A write that
+it acknowledges may then be undone by the reset, and a context command that
+it acknowledges may not be carried out. Software must then program the ring
+again.
+
+The reset clears ``CTX_DATA0`` to ``CTX_DATA7``. A ``CTX_COMMAND`` commit
+that is pending during the reset, or repeated after it, therefore writes a
+row of zeros, which disables the bearer. After a core reset that met a
+context command, software writes the staging words again and repeats the
+command.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 Within three reg_clk cycles of ``reg_rst_n`` falling, ``reg_ack`` and ``irq``
-are low, and they stay low, with no request taken, until the reset ends. An
-acknowledge already under way when a core reset starts can still rise in its
-first three reg_clk cycles; a write it acknowledges may then be undone by the
-reset. The core domain runs on. An access under way completes in the core
+are low, and they stay low, with no request taken, until the reset ends.
+The core domain runs on. An access under way completes in the core
 domain, and its acknowledge is dropped. After the reset the port takes a new
 request only once the core side reads idle, within about 8 reg_clk cycles. A
 request held high across the reset is then carried out. A request that the

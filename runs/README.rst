@@ -580,3 +580,13 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      - 0
      - 11,426.3, 11,465.3
      - ``release-2.0.rst``
+   * - B2
+     - 9466ff3 (RTL)
+     - the interface specification read against the register bank, the bridge and the walker, with directed simulations of the block through its ports: a context commit that meets a core reset writes zeros or is lost, ``ERROR_BLOCK`` is set only when the failed block completes and clearing ``CONTROL`` early lets a block in flight stop the ring again, ring registers are unchecked, ``irq`` follows in 2 to 3 reg_clk cycles; the specification was fixed (review rows G13 to G17)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``interface-review.rst``

@@ -394,6 +394,15 @@ target covers:
   so a later netlist can draw such a block in a run that passes today. The
   order of the causes is checked by `make check-error-order` (run C1); the
   fast grade runs `errors,seed=24` (review rows G10 and G11, run B1).
+- A context commit whose register access meets a core reset is repeated
+  after it from staging words that the reset has cleared, and writes a row of
+  zeros, or is acknowledged in the reset and not carried out. The interface
+  specification tells software to write the staging words again and repeat
+  the command; the design is unchanged (review row G13, run B2).
+- The ring registers take any value at any time. A `RING_NEXT` or
+  `RING_POSTED` at or above `RING_SLOTS` makes the walker fetch past the end
+  of the ring. The specification sets the limits for software, and the block
+  does not check them (review row G15).
 - The ECO stage's shift round cannot see func timing. In the fast grade it
   leaves alone the cells and nets of func paths under 80 ps of setup slack,
   in the slower grade none; a path above the guard can still lose about
