@@ -561,7 +561,7 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      - ``error-order.rst``
    * - C1
-     - 9466ff3 (RTL)
+     - 4b8f219 (release 2.0's RTL)
      - ``make check-error-order``, a testbench written from the interface specification: 35 descriptors meeting one to four error conditions each, every cause and ``ERROR_SLOT`` as the specification orders them; it fails 2 cases on a copy of the RTL that tests ``COUNT`` ahead of ``SPACE``. Writing it found the replay steps' order fault (review row G12)
      -
      -

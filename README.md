@@ -51,7 +51,7 @@ Figures come from the run named in the last column; runs are listed in
 | size | about 50,000 placed cells (estimate); plan corrected to the measured size | 68,575 cells at synthesis, 75,289 placed | 68,524 at synthesis, 75,325 placed | F19 |
 | spare cells | a provision for a metal-only change | 48 tiles, 528 cells, 79.8 um2, every tile complete and tied | the same | T17, T16 (`make check-placement`) |
 | scan chains | balanced | 2,047 x 6 and 2,046 on core_clk, 85 on reg_clk | the same lengths | F19, `check-scan-shift` |
-| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, 25 of 25 planted faults caught, own checks passed | SIGNOFF PASS, 30 checks passed, 25 of 25 planted faults caught, own checks passed | F19 |
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, 25 of 25 planted faults caught, own checks passed | SIGNOFF PASS, 30 checks passed, 25 of 25 planted faults caught, own checks passed | F19 (9466ff3), F20 (34daef6) |
 
 F19 is the release run, made in a fresh clone beside the project with no
 build folder: `make gds` built both grades from the RTL at commit 6633e37,
@@ -332,8 +332,8 @@ GRADE=1066` and `GRADE=1200`).
 | pin sides | `make check-pins` | 493 signal pins on their interface edges | the same |
 | routing layers | `make check-layers` | highest signal layer M7 (2,105 nets on it) | highest signal layer M7 (2,367 nets on it) |
 | floorplan, scan and spare targets at placement (CI) | `make check-placement` | utilization, keep-outs, pin sides, macro orientation, chains, 48 spare tiles complete and tied | the same |
-| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and core resets with traffic through them | `make check-key-store` | 20,076 commands, 11,223 hits, 3,683 waits, 1,419 commits | the same (RTL) |
-| the cause that a descriptor meeting several error conditions takes, and its `ERROR_SLOT`, through the block's ports | `make check-error-order` | 35 cases, each pair in the order of the interface specification (C1) | the same (RTL) |
+| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and core resets with traffic through them | `make check-key-store` | 20,076 commands, 11,223 hits, 3,683 waits, 1,419 commits (F20, commit 34daef6) | the same (RTL, F20) |
+| the cause that a descriptor meeting several error conditions takes, and its `ERROR_SLOT`, through the block's ports | `make check-error-order` | 35 cases, each pair in the order of the interface specification (C1 at commit 4b8f219, F20 at 34daef6) | the same (RTL, F20) |
 
 ## Documents
 
@@ -393,12 +393,12 @@ target covers:
   that sign-off builds for mutants. The draw changes with the compiled model,
   so a later netlist can draw such a block in a run that passes today. The
   order of the causes is checked by `make check-error-order` (run C1); the
-  fast grade runs `errors,seed=24` (review rows G10 and G11, run B1).
+  fast grade runs `errors,seed=24` (review rows G10 and G11, run B1 on release 2.0's RTL, commit 9466ff3).
 - A context commit whose register access meets a core reset is repeated
   after it from staging words that the reset has cleared, and writes a row of
   zeros, or is acknowledged in the reset and not carried out. The interface
   specification tells software to write the staging words again and repeat
-  the command; the design is unchanged (review row G13, run B2).
+  the command; the design is unchanged (review row G13, run B2 on release 2.0's RTL, commit 9466ff3).
 - The ring registers take any value at any time. A `RING_NEXT` or
   `RING_POSTED` at or above `RING_SLOTS` makes the walker fetch past the end
   of the ring. The specification sets the limits for software, and the block
