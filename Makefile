@@ -356,7 +356,7 @@ signoff:
 	@if [ -e build/signoff.failed ]; then echo "signoff: failed:"; cat build/signoff.failed; exit 1; fi
 	@echo "signoff: every grade passed"
 
-signoff-grade: $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff-grade: bench-source $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	@grep -q '"$(FINAL_DEF)"' $(SIGNOFF_CONFIG) && grep -q '"$(FINAL_GDS)"' $(SIGNOFF_CONFIG) \
 	  || { echo "signoff: $(SIGNOFF_CONFIG) does not name $(FINAL_DEF) and $(FINAL_GDS)"; exit 1; }
 	@rm -f $(FLOW)/signoff.failed
@@ -446,12 +446,26 @@ $(EQUIV_NETLIST): $(FLOW)/detail_place.odb flow/equiv_netlist.tcl
 equiv: $(EQUIV_NETLIST) $(NETLIST)
 	$(EQUIV_CHECK) $(FLOW) $(notdir $(EQUIV_NETLIST))
 
-ci-signoff:
+# the testbench: tb/ as locked, with the project's later tests and the ID of the head's RTL patched in
+# on a copy that the sign-off configurations run
+BENCH_SRC := build/bench
+BENCH_PATCH := tests/ula_tb.patch
+.PHONY: bench-source
+bench-source: $(BENCH_SRC)/source.md5
+
+$(BENCH_SRC)/source.md5: FORCE
+	@mkdir -p $(BENCH_SRC)
+	@md5sum tb/*.sv tb/macros/*.v tb/cells/*.v $(BENCH_PATCH) > $@.new
+	@if cmp -s $@.new $@ && [ -d $(BENCH_SRC)/tb ]; then rm $@.new; else \
+	  rm -rf $(BENCH_SRC)/tb && cp -r tb $(BENCH_SRC)/ && patch -s -p1 -d $(BENCH_SRC) < $(BENCH_PATCH) && \
+	  mv $@.new $@; fi
+
+ci-signoff: bench-source
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
 
 # the fast grade's bench and design in CI; its layout is built by make signoff only
 CI_FAST_CHECKS ?= lock,design,bench
-ci-signoff-1200:
+ci-signoff-1200: bench-source
 	signoff run signoff/ula_1200.toml --only $(CI_FAST_CHECKS) --out build/signoff/ula_1200_ci
 
 # release 2.1's design and patched bench in both grades, on the copy that make patches from eco/

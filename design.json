@@ -57,10 +57,10 @@
     "top": "ula_tb",
     "files": [
       "model/ula_model.sv",
-      "tb/ula_tb_axi_read.sv",
-      "tb/ula_tb_axi_write.sv",
-      "tb/ula_tb_reg_driver.sv",
-      "tb/ula_tb.sv"
+      "build/bench/tb/ula_tb_axi_read.sv",
+      "build/bench/tb/ula_tb_axi_write.sv",
+      "build/bench/tb/ula_tb_reg_driver.sv",
+      "build/bench/tb/ula_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,7 +74,7 @@
       "+test=errors",
       "+test=ar_rate+count_wrap",
       "+test=padding+key_slots",
-      "+test=context+poll",
+      "+test=context+poll+ctx_reset",
       "+test=stop",
       "+test=fragments +seed=2",
       "+test=errors +seed=2"
