@@ -340,13 +340,8 @@ module ula_aligner
     handoff.block_size = slot_size[slot_head];
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      idle <= 1'b1;
-    end else begin
-      idle <= sequencer_idle & keystream_empty & pack_empty & ~fetch_valid & ~input_valid
-            & ~chunk_valid & ~out_write & (slot_valid == 2'b00);
-    end
-  end
+  // current state, as every other term of the block's idle
+  assign idle = sequencer_idle & keystream_empty & pack_empty & ~fetch_valid & ~input_valid
+              & ~chunk_valid & ~out_write & (slot_valid == 2'b00);
 
 endmodule

@@ -402,13 +402,8 @@ module ula_aligner_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      idle <= 1'b1;
-    end else begin
-      idle <= ~cmd_held & ~in_packet & ~plan_valid & ~read_valid & ~head_valid
-            & (bank_busy == 2'b00) & ~burst_release;
-    end
-  end
+  // current state, so that a command or record shows in the cycle it arrives
+  assign idle = ~cmd_held & ~in_packet & ~plan_valid & ~read_valid & ~head_valid
+              & (bank_busy == 2'b00) & ~burst_release;
 
 endmodule

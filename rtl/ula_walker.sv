@@ -956,7 +956,7 @@ module ula_walker
       ext_cause   <= CAUSE_NONE;
     end else begin
       case (mode)
-        MODE_HALT:  if (enable && !stopped && !ring_next_write) mode <= MODE_RUN;
+        MODE_HALT:  if (enable && !stopped && !ring_next_write && !ext_hit) mode <= MODE_RUN;
         MODE_RUN:   if (c_move && step != STEP_COMMIT) mode <= MODE_DRAIN;
         MODE_DRAIN: if (drain_done) mode <= MODE_HALT;
         default:    mode <= MODE_HALT;
@@ -1063,7 +1063,7 @@ module ula_walker
     .rdata   (buffer_rdata)
   );
 
-  assign walker_idle = (mode != MODE_DRAIN)
+  assign walker_idle = (mode != MODE_DRAIN) & !block_open
                      & (fetches_out == '0)
                      & (hold_count == '0) & (write_word == read_word) & !read_pending
                      & (skid_count == 2'd0) & (parse_state == PARSE_HEAD) & !parse_odd
