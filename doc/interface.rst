@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1066.67 MHz (0.9375 ns). Scan clock in shift mode.
+     - Core clock, 1066.67 MHz (0.9375 ns), or 1200 MHz (0.8333 ns) in the faster grade. Scan clock in shift mode.
    * - ``core_rst_n``
      - in
      - 1
@@ -175,10 +175,13 @@ Ports
      - Scan chain inputs and outputs. Chains 0 to 6 are clocked by ``core_clk``, chain 7 by ``reg_clk``.
 
 Every AXI and register-port output is driven straight from a flip-flop.
-Neither AXI master issues ARSIZE, ARBURST, AWSIZE or AWBURST, and no write
-ID is issued: the system ties them to 16-byte beats (size 4), incrementing
-bursts (INCR) and ID 0. Bursts never cross a 256-byte address boundary, so
-they never cross a 4 KB boundary.
+The R and B channel inputs are taken into a register slice before they are
+used, and the ready inputs ``axi_rd_arready``, ``axi_wr_awready`` and
+``axi_wr_wready`` are used in the cycle they are sampled. Neither AXI master
+issues ARSIZE, ARBURST, AWSIZE or AWBURST, and no write ID is issued: the
+system ties them to 16-byte beats (size 4), incrementing bursts (INCR) and
+ID 0. Bursts never cross a 256-byte address boundary, so they never cross a
+4 KB boundary.
 
 AXI read master
 ~~~~~~~~~~~~~~~
@@ -187,15 +190,15 @@ At most 16 gather bursts (one per ID 0 to 15) and eight ring fetches (all
 with ID 16) are outstanding. R beats of different IDs may arrive interleaved in any order;
 beats of one ID arrive in order, as AXI requires. ``axi_rd_rready`` is high
 whenever the core domain is out of reset, because staging space is reserved
-before each AR is issued. Every AXI input is taken into a register slice
-before it is used.
+before each AR is issued.
 
-Gather bursts are issued at up to one AR a cycle. A fragment that lies within
-one 256-byte block takes one burst, and the ARs of consecutive such fragments
-of one subPDU are issued on consecutive cycles when the subPDU has been
-dispatched, the next read ID is free, input staging has 16 free rows, no ring
-fetch is waiting and ``axi_rd_arready`` is high. IDs are taken in turn from 0
-to 15, and an ID is free again once the aligner has read the rows of its
+Gather bursts are issued at up to one AR a cycle. A fragment takes one burst
+for each 256-byte block that it touches, in address order. The ARs of
+consecutive bursts of one subPDU are issued on consecutive cycles when the
+subPDU has been dispatched, the next read ID is free, input staging has 16
+free rows, no ring fetch is waiting and ``axi_rd_arready`` is high. IDs are
+taken in turn from 0 to 15, and after a core reset the first gather burst
+takes ID 0. An ID is free again once the aligner has read the rows of its
 burst.
 
 The block is sized for a read round trip of up to 256 core_clk cycles from AR
@@ -222,10 +225,13 @@ The register port is a four-phase request/acknowledge handshake on reg_clk.
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again in the
    cycle after it samples ``reg_ack`` low.
 
-A write takes effect in the core domain before ``reg_ack`` rises. An access
-takes about 5 reg_clk cycles from ``reg_req`` to ``reg_ack`` at the nominal
-clocks (19 core_clk cycles as measured by ``test=core_reset``). The host must
-not change the request fields while ``reg_req`` is high.
+A write takes effect in the core domain before ``reg_ack`` rises. At the rated
+clocks (reg_clk 250 MHz, core_clk 1066.67 MHz or 1200 MHz), ``reg_ack`` rises
+3 or 4 reg_clk cycles after the first reg_clk edge that samples ``reg_req``
+high, which is at most 16 ns, or 5 cycles (20 ns) after the edge at which a
+reg_clk host raises ``reg_req``. This holds for every register and for
+back-to-back accesses. The host must not change the request fields while
+``reg_req`` is high.
 
 Registers
 ---------
@@ -259,7 +265,7 @@ reset (see Resets) is harmless. It returns the value after the reset.
      - ``STATUS``
      - RO
      - 0x1
-     - Bit 0 ``IDLE``: nothing fetched, queued or outstanding. Bit 1 ``STOPPED``: stopped by an error. Bit 2 ``CTX_BUSY``. Bit 3 ``CTX_REFUSED``.
+     - Bit 0 ``IDLE``: no transport block open, and nothing fetched, queued or outstanding. Bit 1 ``STOPPED``: stopped by an error. Bit 2 ``CTX_BUSY``. Bit 3 ``CTX_REFUSED``.
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -294,7 +300,7 @@ reset (see Resets) is harmless. It returns the value after the reset.
      - ``RING_NEXT``
      - RW
      - 0
-     - Bits 15:0, the slot of the next descriptor to be dispatched. Written only while ``ENABLE`` is 0 and ``IDLE`` is 1; other writes are ignored.
+     - Bits 15:0, the slot of the next descriptor to be dispatched. Written only while ``ENABLE`` is 0 and ``IDLE`` is 1. Other writes are ignored.
    * - 0x028
      - ``BLOCKS_DONE``
      - RO
@@ -314,7 +320,7 @@ reset (see Resets) is harmless. It returns the value after the reset.
      - ``ERROR_SLOT``
      - RO
      - 0
-     - Bits 15:0, the slot of the descriptor at which dispatch stopped: the first one not dispatched.
+     - Bits 15:0, the slot of the descriptor at which dispatch stopped, the first one not dispatched. It is set at each error stop and held until the next one. A write of 0 to ``CONTROL`` leaves it unchanged.
    * - 0x038
      - ``ERROR_BLOCK``
      - RO
@@ -344,10 +350,18 @@ until the transport block that is open has dispatched its last subPDU, then
 stops before the next block descriptor. Every read and write already issued
 completes, and ``IDLE`` then reads 1. If the open block's remaining
 descriptors are not posted, the stop waits for them. Setting ``ENABLE`` again
-resumes at ``RING_NEXT``. An error stop leaves ``ENABLE`` at 1, so
-``CONTROL`` reads 1 while ``STOPPED`` is 1. Setting ``ENABLE`` while
-``STOPPED`` is 1 has no effect. ``STOPPED`` and ``ERROR_CAUSE`` are cleared by
-writing 0 to ``CONTROL`` and are then held at 0 until an error.
+resumes at ``RING_NEXT``.
+
+An error stop does not clear ``ENABLE``, and setting ``ENABLE`` while
+``STOPPED`` is 1 has no effect. An ``ENABLE`` write that takes effect in the
+same core_clk cycle as a data-read or write error does not start the ring
+either. The walker stays halted and ``STOPPED`` is set, ``RING_NEXT`` equals
+``ERROR_SLOT``, and nothing from ``RING_NEXT`` on is read or written.
+``STOPPED`` and ``ERROR_CAUSE`` are cleared by writing 0 to ``CONTROL`` and
+are then held at 0 until an error. A data-read or write error sets
+``STOPPED`` when dispatch reaches the next descriptor boundary (see Errors).
+If ``CONTROL`` is written 0 between the error and that boundary, ``STOPPED``
+is set after the write.
 
 Interrupt
 ~~~~~~~~~
@@ -367,13 +381,18 @@ bits 1:0. A slot holds two words: the word at the slot's address is word 0.
 The walker fetches slots from ``RING_NEXT`` up to, and never beyond,
 ``RING_POSTED``. A ring fetch is at most four slots (four beats) and never
 crosses the end of the ring or a 256-byte boundary. Software posts
-descriptors by writing them to memory and then writing ``RING_POSTED``; a
-slot is read only after its ``RING_POSTED`` write has been acknowledged.
-Software may reuse a slot once ``RING_NEXT`` has passed it and the block
-that holds it has completed. A ring with ``RING_POSTED`` equal to
+descriptors by writing them to memory and then writing ``RING_POSTED``. A
+slot can be read as soon as its ``RING_POSTED`` write takes effect, before
+``reg_ack`` rises, so its descriptor must be in memory before that write is
+made. Software may reuse a slot once ``RING_NEXT`` has passed it and the
+block that holds it has completed. A ring with ``RING_POSTED`` equal to
 ``RING_NEXT`` is empty, so at most ``RING_SLOTS - 1`` slots are posted at
 once. A descriptor that would run past ``RING_POSTED`` waits for the rest of
 it to be posted.
+
+The descriptors of one transport block, its block descriptor included, must
+therefore fit in ``RING_SLOTS - 1`` slots. The block does not check this, and
+a larger block, or a descriptor longer than the ring holds, waits for ever.
 
 Block descriptor (kind 1, one slot)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,7 +506,8 @@ reset.
 For each subPDU the walker reads its bearer's row, uses ``COUNT`` and the RLC
 sequence number, and writes back ``COUNT + 1`` and the sequence number plus
 one, modulo 2\ :sup:`12` or 2\ :sup:`18` (unchanged in unacknowledged mode).
-Consecutive subPDUs of one bearer see each other's updates.
+In mode 1 the header carries sequence number bits 11:0, and the write-back
+clears bits 17:12. Consecutive subPDUs of one bearer see each other's updates.
 
 Context access from the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,8 +522,9 @@ staging words.
   inside one, so a packet sees either the old row or the new one, never a
   mixture. ``CTX_BUSY`` is 1 from the command until the row access is done
   (at most 8 core_clk cycles).
-- A commit to a row whose enabled bit is set is refused while ``IDLE`` is 0:
-  nothing is written and ``CTX_REFUSED`` is set until the next command. To
+- A commit to a row whose enabled bit is set is refused while ``IDLE`` is 0,
+  which includes the whole time that a transport block is open. Nothing is
+  written and ``CTX_REFUSED`` is set until the next command. To
   change a running bearer, clear ``ENABLE``, wait for ``IDLE``, then commit.
   A row that is disabled may be committed at any time.
 - A commit is also refused while the staging words are stale, that is from a
@@ -532,7 +553,7 @@ multi-byte fields are sent most significant byte first.
      - Content
    * - MAC subheader
      - 2 or 3
-     - R = 0, F, LCID, then L in 8 bits (F = 0, L at most 255) or 16 bits (F = 1). L is the length of the MAC SDU, which is the RLC header, PDCP header and packet.
+     - R = 0, F, LCID, then L, the length of the MAC SDU, which is the RLC header, PDCP header and packet. L takes 8 bits with F = 0 whenever it is at most 255, and 16 bits with F = 1 otherwise. The ``SPACE`` check counts the subheader in this form.
    * - RLC header
      - 1, 2 or 3
      - Unacknowledged mode, complete SDU: one byte 0x00 (SI = 00). Acknowledged mode: D/C = 1, P = ``POLL`` of the descriptor, SI = 00, then the 12-bit SN (2 bytes) or two reserved bits and the 18-bit SN (3 bytes).
@@ -551,8 +572,8 @@ setting ``POLL`` in the subPDU's descriptor.
 
 After the last subPDU, if ``S`` bytes of the block remain, the block is padded:
 ``S = 0`` needs nothing, otherwise one padding subheader byte 0x3F (LCID 63)
-is followed by ``S - 1`` zero bytes. Every byte of the block is written, and
-nothing beyond it.
+is followed by ``S - 1`` zero bytes. Every byte of the block is written
+exactly once, and nothing beyond it.
 
 Ciphering
 ~~~~~~~~~
@@ -586,7 +607,7 @@ is 0.
      - Condition
    * - 1
      - ``RING_READ``
-     - A ring fetch returned an error response. Dispatch stops at the first slot of that fetch that is not yet dispatched.
+     - A ring fetch returned an error response. Dispatch stops at the descriptor that holds the first slot of that fetch not yet dispatched, which can start in an earlier slot. An error response that arrives after dispatch has stopped (at the boundary of an orderly stop, or at an error stop) is ignored, and those slots are fetched again when ``ENABLE`` is set.
    * - 2
      - ``DATA_READ``
      - A gather read returned an error response. The block that holds those bytes is failed; its bytes are written as read.
@@ -643,21 +664,22 @@ reads 1, reads the ``ERROR_BLOCK`` number, clears ``CONTROL``, takes from its
 own records the ``COUNT`` and sequence number that the failed block's first
 subPDU of each bearer was given, commits them to the contexts, writes
 ``RING_NEXT`` to the failed block's descriptor and sets ``ENABLE``.
-``ERROR_BLOCK`` is valid only once the failed block has completed, and
-``CONTROL`` is cleared only after ``IDLE`` reads 1, because an error of a
-block still in flight would otherwise set ``STOPPED`` again. ``CONTROL`` is
-cleared before ``RING_NEXT`` is written, because a write to ``RING_NEXT``
-while ``ENABLE`` is 1 is ignored. Blocks are
-completed in order, so the block numbers of completions identify the
-descriptors.
+``IDLE`` reads 1 only once every dispatched block has completed and been
+counted, so ``BLOCKS_DONE``, ``BLOCKS_FAILED`` and ``ERROR_BLOCK`` then
+include the failed block, and no read or write is left whose error would set
+``STOPPED`` again after ``CONTROL`` is cleared. ``CONTROL`` is cleared before
+``RING_NEXT`` is written, because a write to ``RING_NEXT`` while ``ENABLE``
+is 1 is ignored. Blocks are completed in order, so the block numbers of
+completions identify the descriptors.
 
 Completion
 ----------
 
 A transport block is complete when the B response of its last write burst has
 returned. ``BLOCKS_DONE`` then counts up, ``BLOCKS_FAILED`` too if the block
-failed, and ``IRQ_STATUS.DONE`` is set. Fragment buffers of a block may be
-reused by software once that block is complete.
+failed, and ``IRQ_STATUS.DONE`` is set, all two core_clk cycles after the B
+handshake. Fragment buffers of a block may be reused by software once that
+block is complete.
 
 Resets
 ------
