@@ -24,22 +24,6 @@ SHIFT_SDC := constraints/ula_shift.sdc
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 GRADES := 1066 1200
 
-# a functional ECO on a routed database: the patches in eco/ apply to a copy, whose synthesis is the
-# reference; defined here so that every rule below sees them
-# the patched copy is one for both grades, and each grade synthesizes and lays out its own
-ECO_DIR ?= build/eco$(GRADE_SUFFIX)
-ECO_SRC := build/eco/src
-ECO_SRC_STAMPS := build/eco/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_NETLIST := $(ECO_DIR)/synth.v
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_LOGS := $(ECO_DIR)/logs
-POLL_DB := $(ECO_DIR)/poll.odb
-POLL_DEF := $(ECO_DIR)/poll.def
-POLL_GDS := $(ECO_DIR)/poll.gds
-POLL_SPEF := $(ECO_DIR)/poll.spef
-
 NETLIST := $(FLOW)/synth.v
 PLACED_DEF := $(FLOW)/ula_placed.def
 STAMPS := $(FLOW)/stamps
@@ -50,8 +34,7 @@ FINAL_DEF := $(FLOW)/eco.def
 FINAL_GDS := $(FLOW)/eco.gds
 HANDOFF ?= build/handoff$(GRADE_SUFFIX)
 VIEW_SDC := $(FLOW)/views.sdc
-# the hand-off views come from the grade's final database; HANDOFF_FLOW=build/eco HANDOFF_STAGE=poll
-# gives those of a functional ECO's database
+# the hand-off views come from the grade's final database; HANDOFF_FLOW and HANDOFF_STAGE name another
 HANDOFF_FLOW ?= $(FLOW)
 HANDOFF_STAGE ?= eco
 HANDOFF_DB = $(HANDOFF_FLOW)/$(HANDOFF_STAGE).odb
@@ -305,26 +288,6 @@ handoff-compare: handoff
 	python3 flow/compare_views.py --before $(RELEASE_1_2_TREE)/build/handoff --after $(HANDOFF) > $(HANDOFF)/compare.log 2>&1; \
 	  status=$$?; cat $(HANDOFF)/compare.log; exit $$status
 
-# the ECO database's views and their checks, beside the grade's own, and a comparison with release
-# 2.0's views of the grade, built at its commit in a worktree of their own
-RELEASE_2_0 := 9466ff3
-RELEASE_2_0_TREE ?= build/release-2.0
-CTX_HANDOFF_VARS = HANDOFF_FLOW=$(ECO_DIR) HANDOFF_STAGE=ctx HANDOFF=build/handoff_ctx$(GRADE_SUFFIX) \
-  HANDOFF_CHECK=build/handoff_check_ctx$(GRADE_SUFFIX) SIGNOFF_TIMING=build/signoff/$(CONFIG)_ctx/timing
-.PHONY: ctx-handoff ctx-handoff-check ctx-handoff-compare
-ctx-handoff: $(CTX_DB) $(CTX_GDS)
-	$(MAKE) --no-print-directory handoff $(CTX_HANDOFF_VARS)
-
-ctx-handoff-check: ctx-handoff
-	$(MAKE) --no-print-directory handoff-check $(CTX_HANDOFF_VARS)
-
-ctx-handoff-compare: ctx-handoff
-	@test -d $(RELEASE_2_0_TREE) || git worktree add --detach $(RELEASE_2_0_TREE) $(RELEASE_2_0)
-	$(MAKE) --no-print-directory -C $(RELEASE_2_0_TREE) handoff GRADE=$(GRADE) > build/handoff_ctx$(GRADE_SUFFIX)/release-2.0.log 2>&1 \
-	  || { tail -5 build/handoff_ctx$(GRADE_SUFFIX)/release-2.0.log; exit 1; }
-	python3 flow/compare_views.py --before $(RELEASE_2_0_TREE)/build/handoff$(GRADE_SUFFIX) --after build/handoff_ctx$(GRADE_SUFFIX) --changes 0.05 \
-	  > build/handoff_ctx$(GRADE_SUFFIX)/compare.log 2>&1; status=$$?; cat build/handoff_ctx$(GRADE_SUFFIX)/compare.log; exit $$status
-
 # the pin plan of flow/floorplan.tcl: release 1.2's signal pins, written from its routed DEF, built
 # at its commit in the same worktree as above
 .PHONY: pin-plan
@@ -351,7 +314,6 @@ signoff:
 	@rm -f build/signoff.failed
 	@for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || echo "grade $$grade" >> build/signoff.failed; \
-	  $(MAKE) --no-print-directory signoff-ctx GRADE=$$grade || echo "grade $$grade, release 2.1's ECO" >> build/signoff.failed; \
 	done
 	@if [ -e build/signoff.failed ]; then echo "signoff: failed:"; cat build/signoff.failed; exit 1; fi
 	@echo "signoff: every grade passed"
@@ -363,28 +325,6 @@ signoff-grade: bench-source $(NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || echo $(SIGNOFF_CONFIG) >> $(FLOW)/signoff.failed
 	$(MAKE) --no-print-directory own-checks || echo "own checks of $(FLOW)/eco.odb" >> $(FLOW)/signoff.failed
 	@if [ -e $(FLOW)/signoff.failed ]; then echo "signoff: failed:"; cat $(FLOW)/signoff.failed; exit 1; fi
-
-# release 2.1's ECO database of the grade, with the own checks and the placement check on it
-CTX_CONFIG := signoff/$(CONFIG)_ctx.toml
-.PHONY: signoff-ctx ctx-own-checks ctx-check-placement
-signoff-ctx: eco-source $(ECO_NETLIST) $(CTX_DEF) $(CTX_GDS)
-	@grep -q '"$(CTX_DEF)"' $(CTX_CONFIG) && grep -q '"$(CTX_GDS)"' $(CTX_CONFIG) && grep -q '"$(ECO_NETLIST)"' $(CTX_CONFIG) \
-	  || { echo "signoff: $(CTX_CONFIG) does not name $(ECO_NETLIST), $(CTX_DEF) and $(CTX_GDS)"; exit 1; }
-	@rm -f $(ECO_DIR)/signoff.failed
-	signoff run $(CTX_CONFIG) $(SIGNOFF_ARGS) || echo $(CTX_CONFIG) >> $(ECO_DIR)/signoff.failed
-	$(MAKE) --no-print-directory ctx-own-checks || echo "own checks of $(CTX_DB)" >> $(ECO_DIR)/signoff.failed
-	@if [ -e $(ECO_DIR)/signoff.failed ]; then echo "signoff: failed:"; cat $(ECO_DIR)/signoff.failed; exit 1; fi
-
-ctx-own-checks:
-	@failed=""; \
-	$(MAKE) --no-print-directory own-checks CHECK_DB=$(CTX_DB) CHECK_SPEF=$(ECO_DIR)/ctx.spef \
-	  SCAN_REPORT=$(ECO_DIR)/reports/ctx_scan.txt CHECKS=build/checks_ctx$(GRADE_SUFFIX) || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory ctx-check-placement || failed="$$failed check-placement"; \
-	if [ -n "$$failed" ]; then echo "own checks of the ECO database failed:$$failed"; exit 1; fi; \
-	echo "own checks of the ECO database: all passed"
-
-ctx-check-placement:
-	CHECK_INPUT=$(CTX_DEF) CHECK_SPARES_TAKEN=$(ECO_DIR)/reports/ctx_taken.txt $(PNR_RUN) flow/check_placement.tcl
 
 # a planted fault's edit of the routed database (the faults in signoff/ula.toml); it runs in the
 # project's copy that the fault check makes
@@ -468,18 +408,11 @@ CI_FAST_CHECKS ?= lock,design,bench
 ci-signoff-1200: bench-source
 	signoff run signoff/ula_1200.toml --only $(CI_FAST_CHECKS) --out build/signoff/ula_1200_ci
 
-# release 2.1's design and patched bench in both grades, on the copy that make patches from eco/
-CI_CTX_CHECKS ?= lock,design,bench
-.PHONY: ci-signoff-ctx
-ci-signoff-ctx: eco-source
-	signoff run signoff/ula_ctx.toml --only $(CI_CTX_CHECKS) --out build/signoff/ula_ctx_ci
-	signoff run signoff/ula_1200_ctx.toml --only $(CI_CTX_CHECKS) --out build/signoff/ula_1200_ctx_ci
-
 # every step runs and the run fails if any of them failed; without a placed design the steps
 # after the flow are not tried
 ci:
 	@failed=""; \
-	for step in ci-signoff ci-signoff-1200 ci-signoff-ctx check-error-order place equiv early check; do \
+	for step in ci-signoff ci-signoff-1200 check-error-order place equiv early check; do \
 	  case "$$failed" in *place*) echo "ci: $$step not run"; failed="$$failed $$step"; continue;; esac; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
@@ -575,155 +508,6 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
-
-# functional ECO on the routed database: the RTL, model and testbench patches in eco/ apply to a copy,
-# whose synthesis is the reference for equivalence; the frozen design above is left as it is
-
-.PHONY: eco-source eco-synth poll poll-gds poll-picture
-
-eco-source: $(ECO_SRC_STAMPS)/source.md5
-eco-synth: $(ECO_NETLIST)
-poll: $(POLL_DB)
-poll-gds: $(POLL_GDS)
-
-$(ECO_SRC_STAMPS)/source.md5: FORCE
-	@mkdir -p $(ECO_SRC_STAMPS)
-	@{ md5sum rtl/*.sv model/*.sv tb/*.sv $(ECO_PATCHES); } > $@.new
-	@if cmp -s $@.new $@ && [ -d $(ECO_SRC) ]; then rm $@.new; else \
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
-	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done && \
-	  mv $@.new $@; fi
-
-$(ECO_STAMPS)/synth.md5: $(ECO_SRC_STAMPS)/source.md5 FORCE
-	$(call stamp,$(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(GRADE_SETTINGS),$(TOP) $(AES_UNITS) $(KEEP_MODULES) $(MACROS) $(CORE_CLK_PERIOD))
-
-$(ECO_NETLIST): $(ECO_STAMPS)/synth.md5
-	@mkdir -p $(ECO_LOGS)
-	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ECO_DIR)/reports SYNTH_STAGES=$(ECO_DIR)/stages SYNTH_INCLUDE=$(ECO_SRC)/rtl \
-	  SYNTH_FILES="$(ECO_RTL_FILES)" $(SYNTH_RUN) > $(ECO_LOGS)/synth.log 2>&1
-	@cat $(ECO_DIR)/reports/synth_area.txt
-
-# the frozen database's cells and connections, and the patch found against the resynthesized netlist
-ECO_LIBS = $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-  SEQ_$(vt)VT_SS_nldm_220123.lib))
-
-$(ECO_STAMPS)/base.md5: $(FLOW)/eco.odb FORCE
-	$(call stamp,$(FLOW)/eco.odb flow/eco_dump.tcl)
-
-$(ECO_DIR)/base_cells.txt: $(ECO_STAMPS)/base.md5
-	@mkdir -p $(ECO_LOGS)
-	ECO_BASE=$(FLOW)/eco.odb ECO_DUMP=$@ $(PNR_RUN) flow/eco_dump.tcl > $(ECO_LOGS)/base_cells.log 2>&1
-
-$(ECO_STAMPS)/patch.md5: $(ECO_DIR)/base_cells.txt $(ECO_NETLIST) FORCE
-	$(call stamp,$(ECO_DIR)/base_cells.txt $(ECO_NETLIST) flow/eco_cones.py)
-
-$(ECO_DIR)/poll_patch.tcl: $(ECO_STAMPS)/patch.md5
-	@mkdir -p $(ECO_DIR)/reports
-	python3 flow/eco_cones.py --base $(ECO_DIR)/base_cells.txt --new $(ECO_NETLIST) --libs $(ECO_LIBS) --prefix eco_poll \
-	  --tcl $@ --report $(ECO_DIR)/reports/poll_patch.txt > $(ECO_LOGS)/poll_patch.log 2>&1 || { tail -3 $(ECO_LOGS)/poll_patch.log; exit 1; }
-
-$(ECO_STAMPS)/poll.md5: $(ECO_DIR)/poll_patch.tcl $(FLOW)/eco.odb FORCE
-	$(call stamp,$(ECO_DIR)/poll_patch.tcl $(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_poll.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC))
-
-$(POLL_DB): $(ECO_STAMPS)/poll.md5
-	@mkdir -p $(ECO_LOGS)
-	ECO_BASE=$(FLOW)/eco.odb ECO_BASE_SPEF=$(FLOW)/eco.spef ECO_PATCH=$(ECO_DIR)/poll_patch.tcl ECO_OUTPUT=$(ECO_DIR)/poll \
-	  ECO_REPORTS=$(ECO_DIR)/reports ECO_PREFIX=eco_poll $(PNR_RUN) flow/eco_poll.tcl > $(ECO_LOGS)/poll.log 2>&1
-	@tail -1 $(ECO_DIR)/reports/poll_cells.txt
-
-$(POLL_DEF) $(POLL_SPEF): $(POLL_DB)
-
-$(ECO_STAMPS)/gds.md5: $(POLL_DEF) FORCE
-	$(call stamp,$(POLL_DEF) flow/def_to_gds.py,$(KIT_LEFS) $(KIT_GDS))
-
-$(POLL_GDS): $(ECO_STAMPS)/gds.md5
-	klayout -zz -r flow/def_to_gds.py -rd design=$(POLL_DEF) -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fake(ram|regfile).*' > $(ECO_LOGS)/gds.log 2>&1
-
-# release 2.1's metal-only ECO (doc/eco_ctx.rst) on the grade's release 2.0 database: the patch
-# search against the patched RTL's synthesis says which logic the change needs
-.PHONY: ctx-search
-ctx-search: $(ECO_DIR)/reports/ctx_search.txt
-
-$(ECO_DIR)/ctx_search.tcl $(ECO_DIR)/reports/ctx_search.txt: $(ECO_STAMPS)/patch.md5
-	@mkdir -p $(ECO_DIR)/reports
-	python3 flow/eco_cones.py --base $(ECO_DIR)/base_cells.txt --new $(ECO_NETLIST) --libs $(ECO_LIBS) --prefix eco_ctx --words 1024 \
-	  --tcl $(ECO_DIR)/ctx_search.tcl --report $(ECO_DIR)/reports/ctx_search.txt > $(ECO_LOGS)/ctx_search.log 2>&1 \
-	  || { tail -3 $(ECO_LOGS)/ctx_search.log; exit 1; }
-
-# the spares that the change takes, its inputs bound to this grade's nets and every next state
-# checked against the patched RTL's synthesis; then the stage itself
-.PHONY: ctx ctx-gds
-CTX_DB := $(ECO_DIR)/ctx.odb
-CTX_DEF := $(ECO_DIR)/ctx.def
-CTX_GDS := $(ECO_DIR)/ctx.gds
-ctx: $(CTX_DB)
-ctx-gds: $(CTX_GDS)
-
-$(ECO_STAMPS)/ctx_spares.md5: $(ECO_DIR)/base_cells.txt $(ECO_NETLIST) FORCE
-	$(call stamp,$(ECO_DIR)/base_cells.txt $(FLOW)/eco.def $(ECO_NETLIST) flow/eco_spares.py flow/eco_cones.py flow/eco_layers.py eco/ctx_spares.txt)
-
-$(ECO_DIR)/ctx_spares.tcl: $(ECO_STAMPS)/ctx_spares.md5
-	@mkdir -p $(ECO_DIR)/reports
-	python3 flow/eco_spares.py --base $(ECO_DIR)/base_cells.txt --new $(ECO_NETLIST) --libs $(ECO_LIBS) \
-	  --def $(FLOW)/eco.def --plan eco/ctx_spares.txt --prefix eco_ctx --tcl $@ --report $(ECO_DIR)/reports/ctx_spares.txt \
-	  > $(ECO_LOGS)/ctx_spares.log 2>&1 || { tail -3 $(ECO_LOGS)/ctx_spares.log; exit 1; }
-
-$(ECO_STAMPS)/ctx.md5: $(ECO_DIR)/ctx_spares.tcl $(FLOW)/eco.odb FORCE
-	$(call stamp,$(ECO_DIR)/ctx_spares.tcl $(FLOW)/eco.odb flow/eco_ctx.tcl flow/reports.tcl $(SETTINGS) $(FUNC_SDC))
-
-$(CTX_DB): $(ECO_STAMPS)/ctx.md5
-	@mkdir -p $(ECO_LOGS)
-	ECO_BASE=$(FLOW)/eco.odb ECO_PATCH=$(ECO_DIR)/ctx_spares.tcl ECO_OUTPUT=$(ECO_DIR)/ctx ECO_REPORTS=$(ECO_DIR)/reports \
-	  ECO_PREFIX=eco_ctx $(PNR_RUN) flow/eco_ctx.tcl > $(ECO_LOGS)/ctx.log 2>&1
-	@tail -1 $(ECO_DIR)/reports/ctx_cells.txt
-
-$(CTX_DEF) $(ECO_DIR)/ctx.spef: $(CTX_DB)
-
-# the area of the change with the spares that it took highlighted
-.PHONY: ctx-picture
-ctx-picture: $(ECO_DIR)/layout_ctx.png
-
-$(ECO_DIR)/layout_ctx.png: $(CTX_DEF)
-	PICTURE_INPUT=$(CTX_DEF) PICTURE_OUTPUT=$@ PICTURE_HIGHLIGHT="$$(cat $(ECO_DIR)/reports/ctx_taken.txt)" \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/picture.tcl < /dev/null > $(ECO_LOGS)/picture_ctx.log 2>&1
-
-# the touched endpoints before and after the change, then the whole design, in each mode
-.PHONY: ctx-report
-ctx-report: $(CTX_DB)
-	@for mode in func shift; do \
-	  TOUCHED_MODE=$$mode TOUCHED_DB=$(FLOW)/eco.odb TOUCHED_SPEF=$(FLOW)/eco.spef TOUCHED_LIST=$(ECO_DIR)/reports/ctx_endpoints.txt \
-	    TOUCHED_REPORT=$(ECO_DIR)/reports/ctx_touched_$${mode}_before.txt $(PNR_RUN) flow/eco_touched.tcl > $(ECO_LOGS)/ctx_touched_$${mode}_before.log 2>&1 || exit 1; \
-	  TOUCHED_MODE=$$mode TOUCHED_DB=$(CTX_DB) TOUCHED_SPEF=$(ECO_DIR)/ctx.spef TOUCHED_LIST=$(ECO_DIR)/reports/ctx_endpoints.txt \
-	    TOUCHED_REPORT=$(ECO_DIR)/reports/ctx_touched_$${mode}.txt TOUCHED_CHECK=1 $(PNR_RUN) flow/eco_touched.tcl \
-	    > $(ECO_LOGS)/ctx_touched_$$mode.log 2>&1 || { grep '^FAIL' $(ECO_LOGS)/ctx_touched_$$mode.log; exit 1; }; \
-	  grep '^PASS' $(ECO_LOGS)/ctx_touched_$$mode.log; \
-	  FLOW_OUT=$(ECO_DIR) REPORT_STAGE=ctx REPORT_MODE=$$mode $(PNR_RUN) flow/mode_report.tcl > $(ECO_LOGS)/ctx_check_$$mode.log 2>&1 || exit 1; \
-	  echo "== $$mode, before"; cat $(ECO_DIR)/reports/ctx_touched_$${mode}_before.txt; \
-	  echo "== $$mode, after"; cat $(ECO_DIR)/reports/ctx_touched_$$mode.txt; cat $(ECO_DIR)/reports/ctx_check_$$mode.txt; \
-	done
-
-$(ECO_STAMPS)/ctx_gds.md5: $(CTX_DEF) FORCE
-	$(call stamp,$(CTX_DEF) flow/def_to_gds.py,$(KIT_LEFS) $(KIT_GDS))
-
-$(CTX_GDS): $(ECO_STAMPS)/ctx_gds.md5
-	klayout -zz -r flow/def_to_gds.py -rd design=$(CTX_DEF) -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fake(ram|regfile).*' > $(ECO_LOGS)/ctx_gds.log 2>&1
-
-# the ECO database's picture, and one of the area around its new cells with them highlighted
-poll-picture: $(ECO_DIR)/layout.png $(ECO_DIR)/layout_eco.png
-
-$(ECO_STAMPS)/picture.md5: $(POLL_DEF) FORCE
-	$(call stamp,$(POLL_DEF) flow/picture.tcl $(SETTINGS))
-
-$(ECO_DIR)/layout.png: $(ECO_STAMPS)/picture.md5
-	PICTURE_INPUT=$(POLL_DEF) PICTURE_OUTPUT=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
-	  > $(ECO_LOGS)/picture.log 2>&1
-
-$(ECO_DIR)/layout_eco.png: $(ECO_STAMPS)/picture.md5
-	PICTURE_INPUT=$(POLL_DEF) PICTURE_OUTPUT=$@ PICTURE_HIGHLIGHT="eco_poll_* u_walker.parse_poll* u_walker.queue*128*" \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/picture.tcl < /dev/null > $(ECO_LOGS)/picture_eco.log 2>&1
 
 # reference model against the FIPS-197 and TS 33.401 vectors, in both simulators, since the
 # testbench also runs verilated
