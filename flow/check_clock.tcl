@@ -48,6 +48,7 @@ proc measure {} {
 
   # sinks: register clock pins and every memory clock pin
   set registers {}
+  set memories {}
   set sinks {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set inst [$block findInst [get_full_name [$pin instance]]]
@@ -60,7 +61,9 @@ proc measure {} {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lappend memories $pin
+        lappend sinks $pin
       }
     }
   }
@@ -132,14 +135,32 @@ proc measure {} {
   }
   puts [format "offset %-60s intent %+5.1f  achieved SS %+6.1f  FF %+6.1f ps" "reg_clk registers" 0.0 $reg_offset(slow) $reg_offset(fast)]
 
-  # skew over the registers that the schedule leaves alone
+  # skew over every sink that the schedule leaves alone, memory clock pins included; a memory on
+  # another tree is already a miss above
   set times {}
+  set unscheduled_registers 0
   foreach pin $registers {
     if {![dict exists $scheduled [get_full_name $pin]]} {
       lappend times [arrival $pin slow]
+      incr unscheduled_registers
+    }
+  }
+  set unscheduled_memories {}
+  foreach pin $memories {
+    if {[dict exists $scheduled [get_full_name $pin]]} continue
+    set time [arrival $pin slow nominal 1]
+    if {$time ne ""} {
+      lappend times $time
+      lappend unscheduled_memories [format "%s %.1f" [get_full_name $pin] $time]
     }
   }
   set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  set register_times [lrange $times 0 [expr {$unscheduled_registers - 1}]]
+  puts [format "unscheduled registers from %.1f to %.1f ps at SS" \
+    [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times]]
+  foreach entry $unscheduled_memories {
+    puts "unscheduled memory clock pin [lindex $entry 0] at [lindex $entry 1] ps at SS"
+  }
 
   # registers that take or drive the axi ports, against the register mean at each corner
   set inputs [get_ports {axi_rd_* axi_wr_*} -filter "direction == input"]
@@ -166,10 +187,10 @@ proc measure {} {
                      $worst_offset <= $::offset_tolerance && $port_gap(slow) <= $::port_clock_window &&
                      $port_gap(fast) <= $::port_clock_window ? "PASS" : "FAIL"}]
   puts [format "%s clock: core_clk on extracted wires, %d of %d sinks without core_clk%s,\
-    late insertion %.1f ps at %s (limit %.0f), nominal unscheduled skew %.1f ps over %d registers (limit %.0f), offsets achieved/intent %s worst miss %.1f ps\
+    late insertion %.1f ps at %s (limit %.0f), nominal unscheduled skew %.1f ps over %d registers and %d memory clock pins (limit %.0f), offsets achieved/intent %s worst miss %.1f ps\
     (limit %.0f), %d axi port registers within %.1f ps of the mean at SS and %.1f ps at FF (limit %.0f)" \
     $verdict [llength $strays] [llength $sinks] [expr {[llength $strays] ? " ([join $strays {, }])" : ""}] \
-    $worst_insertion $worst_sink $::insertion_limit $skew [llength $times] $::skew_limit \
+    $worst_insertion $worst_sink $::insertion_limit $skew $unscheduled_registers [llength $unscheduled_memories] $::skew_limit \
     [join $offsets " "] $worst_offset $::offset_tolerance [dict size $port_insts] $port_gap(slow) \
     $port_gap(fast) $::port_clock_window]
 

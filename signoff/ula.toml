@@ -57,6 +57,15 @@ says = "miss clock: axi port registers"
 needs = ["build/flow/eco.odb", "build/flow/eco.spef"]
 release = true
 
+# a memory clock pin late against every register, which a skew over the registers alone misses
+[[fault]]
+name = "memory_clock_late"
+build = "make plant-fault FAULT=tests/cases/faults/memory_clock_late.tcl"
+command = "make check-clock"
+says = "miss clock: unscheduled skew"
+needs = ["build/flow/eco.odb", "build/flow/eco.spef"]
+release = true
+
 # the error reporting of review finding S2: ERROR_BLOCK holds the first failed block, and a
 # descriptor committed in the cycle of the stop is named as dispatched; each grade names its run
 [[fault]]

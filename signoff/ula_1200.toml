@@ -52,6 +52,15 @@ says = "miss clock: axi port registers"
 needs = ["build/flow_1200/eco.odb", "build/flow_1200/eco.spef"]
 release = true
 
+# a memory clock pin late against every register, which a skew over the registers alone misses
+[[fault]]
+name = "memory_clock_late"
+build = "make plant-fault GRADE=1200 FAULT=tests/cases/faults/memory_clock_late.tcl"
+command = "make check-clock GRADE=1200"
+says = "miss clock: unscheduled skew"
+needs = ["build/flow_1200/eco.odb", "build/flow_1200/eco.spef"]
+release = true
+
 # the error reporting of review finding S2: ERROR_BLOCK holds the first failed block, and a
 # descriptor committed in the cycle of the stop is named as dispatched. At 0.8333 ns the run
 # errors,seed=2 commits no descriptor in the cycle of the stop, and the design file holds at most
