@@ -14,8 +14,11 @@ set clock_offsets {}
 
 # input staging: the read into the bank mux and XOR keeps over 340 ps of setup at this period (run
 # T4, placed), so both banks are clocked early, which gives the read data more of the cycle and
-# eases the memories' 50 ps hold at their inputs, where the reader's writes have 246 ps to spare
-lappend clock_offsets {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -40
+# eases the memories' 50 ps hold at their inputs, where the reader's writes have 246 ps to spare.
+# The intent is -25 ps: with release 2.2's netlist the nets one level above the leaves that lie
+# within reach of these gates bring them 18 to 21 ps early after routing (run T19), and the nets
+# earlier still are trunks, on which the gates moved the register skew from 19 to 65 ps (run T20)
+lappend clock_offsets {u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg} -25
 
 # contexts: the write-back has 136 ps of setup at placement (T4) and the read 300 ps, while the
 # context inputs take hold buffers without the offset, so it is clocked early as well
