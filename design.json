@@ -75,7 +75,7 @@
       "+test=ar_rate+count_wrap",
       "+test=padding+key_slots",
       "+test=context+poll+ctx_reset",
-      "+test=stop",
+      "+test=stop+stop_open+enable_error+idle_close",
       "+test=fragments +seed=2",
       "+test=errors +seed=2"
     ]

@@ -42,12 +42,12 @@ fails = "bench:run/test=core_reset"
 [[fault]]
 name = "s3_commit_not_refused"
 patch = "tests/cases/faults/s3_commit_not_refused.patch"
-fails = "bench:run/test=context+poll"
+fails = "bench:run/test=context+poll+ctx_reset"
 
 [[fault]]
 name = "s4_fetch_past_posted"
 patch = "tests/cases/faults/s4_fetch_past_posted.patch"
-fails = "bench:run/test=stop"
+fails = "bench:run/test=stop+stop_open+enable_error+idle_close"
 
 [[fault]]
 name = "c3_block_reserved_bits"
@@ -93,14 +93,41 @@ fails = "bench:run/test=padding+key_slots"
 [[fault]]
 name = "poll_set_for_um"
 patch = "tests/cases/faults/poll_set_for_um.patch"
-fails = "bench:run/test=context+poll"
+fails = "bench:run/test=context+poll+ctx_reset"
 
 [[fault]]
 name = "poll_wrong_bit"
 patch = "tests/cases/faults/poll_wrong_bit.patch"
-fails = "bench:run/test=context+poll"
+fails = "bench:run/test=context+poll+ctx_reset"
 
 [[fault]]
 name = "poll_from_parse"
 patch = "tests/cases/faults/poll_from_parse.patch"
-fails = "bench:run/test=context+poll"
+fails = "bench:run/test=context+poll+ctx_reset"
+
+# release 2.1's context commit refusal and its revision, undone in the RTL
+[[fault]]
+name = "ctx_stale_ignored"
+patch = "tests/cases/faults/ctx_stale_ignored.patch"
+fails = "bench:run/test=context+poll+ctx_reset"
+
+[[fault]]
+name = "id_release_2_0"
+patch = "tests/cases/faults/id_release_2_0.patch"
+fails = "bench:run/test=context+poll+ctx_reset"
+
+# release 2.2's repairs of STATUS and of the error stop, each undone
+[[fault]]
+name = "idle_registered"
+patch = "tests/cases/faults/idle_registered.patch"
+fails = "bench:run/test=stop+stop_open+enable_error+idle_close"
+
+[[fault]]
+name = "enable_meets_error"
+patch = "tests/cases/faults/enable_meets_error.patch"
+fails = "bench:run/test=stop+stop_open+enable_error+idle_close"
+
+[[fault]]
+name = "idle_open_block"
+patch = "tests/cases/faults/idle_open_block.patch"
+fails = "bench:run/test=stop+stop_open+enable_error+idle_close"
