@@ -77,7 +77,6 @@ module ula_reg_bank (
   logic [31:0]      error_block;
   logic             failure_seen;
   logic             stopped_last;
-  logic             cleared_last;
   logic [7:0][31:0] ctx_data;
   logic             ctx_busy;
   logic             ctx_refused_flag;
@@ -188,31 +187,24 @@ module ula_reg_bank (
   end
 
   // interrupt and completion counters
-  logic stop_event;
-
-  assign stop_event = stopped & (~stopped_last | cleared_last);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       irq_status <= 2'd0;
       irq_level <= 1'b0;
       stopped_last <= 1'b0;
-      cleared_last <= 1'b0;
       blocks_done <= 32'd0;
       blocks_failed <= 32'd0;
       error_block <= 32'd0;
       failure_seen <= 1'b0;
     end else begin
       stopped_last <= stopped;
-      cleared_last <= error_clear;
       irq_level <= |(irq_status & irq_enable);
 
-      // a new event wins over a clear in the same cycle. A stop that meets the walker's
-      // error_clear keeps STOPPED at 1, so it is an event too.
+      // a new event wins over a clear in the same cycle
       if (write_strobe & (word == WORD_IRQ_STATUS)) begin
-        irq_status <= (irq_status & ~bus_wdata[1:0]) | {stop_event, block_done};
+        irq_status <= (irq_status & ~bus_wdata[1:0]) | {stopped & ~stopped_last, block_done};
       end else begin
-        irq_status <= irq_status | {stop_event, block_done};
+        irq_status <= irq_status | {stopped & ~stopped_last, block_done};
       end
 
       if (clear_errors) begin

@@ -980,8 +980,7 @@ module ula_walker
         end
       end else begin
         ext_pending <= 1'b0;
-        // an error in the cycle that error_clear takes effect stops the ring again
-        if ((ext_hit || ext_pending) && (!stopped || error_clear)) begin
+        if ((ext_hit || ext_pending) && !stopped) begin
           stopped     <= 1'b1;
           error_cause <= ext_pending ? ext_cause : ext_now;
           error_slot  <= ring_next;
