@@ -437,3 +437,51 @@ new ``ID`` were found as the specification states them.
      - minor
      - The specification states that context rows do not survive scan test and that a core reset follows it.
      - run B3 (gate-level testbench on the ECO netlist, not kept)
+
+Findings on release 2.1's status and error stop
+-----------------------------------------------
+
+Simulation of release 2.1's RTL in both grades found three faults in
+``STATUS`` and in the error stop (L1 to L3), and the clock check was found to
+take the unscheduled skew over too small a population (L4). A read of the
+repairs against the interface specification, with directed simulations
+through the block's ports (run B4), worked every hand-over between the units
+for a cycle in which no idle term shows an item, and every path by which an
+error, ``ENABLE``, ``RING_NEXT`` or the error clear meet in one cycle. It
+found L5, from the same cause as L2. Release 2.2 mends L1 to L4 and is laid
+out again. L5 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A block is open with no subPDU, and the next descriptor stops the ring (``BEARER``, ``SPACE``, ``SEQUENCE`` or ``KIND``). While the close went from the aligner's command FIFO into its sequencer, no idle term showed it for up to two cycles, because the aligner's and the sequencer's idle were registers of the state. About one stop in thirty, one ``STATUS`` read returned 0x3 before the closed block's padding was written, and ``ERROR_BLOCK`` still named the previous failed block, so a replay started at the wrong block.
+     - serious
+     - The aligner's and the sequencer's idle are taken from the current state, like every other term of ``IDLE``, so a command or record shows in the cycle it leaves its FIFO.
+     - ``test=idle_close``; planted fault ``idle_registered``
+   * - L2
+     - ``ENABLE`` is cleared and the walker halts at the block boundary while the last B response (or R burst) of an earlier block is outstanding. ``CONTROL`` is written 1, and the response returns with an error in the cycle that the write reaches the register bank. ``STOPPED`` was set, but the walker had left its halt on the old ``STOPPED`` and dispatched and wrote every posted block, so ``RING_NEXT`` ran past ``ERROR_SLOT`` and a replay sent those blocks twice.
+     - serious
+     - The walker stays halted in a cycle with a data-read or write error. The interface specification states the outcome (Registers).
+     - ``test=enable_error``; planted fault ``enable_meets_error``
+   * - L3
+     - A block descriptor is posted alone and dispatched, then ``ENABLE`` is cleared. While the orderly stop waited for the block's subPDUs, ``IDLE`` read 1, and a ``RING_NEXT`` write that the specification then allows was ignored.
+     - moderate
+     - An open block counts against the walker's idle, and the ``STATUS`` row says so.
+     - ``test=stop_open``; planted fault ``idle_open_block``
+   * - L4
+     - The unscheduled skew was taken over register clock pins alone, so the five unscheduled memories (output staging, both keystream FIFO halves and the descriptor memory) were compared with nothing but the insertion limit.
+     - moderate
+     - The clock check takes every unscheduled core_clk sink, memory clock pins included: 32.3 ps over 14,423 registers and 7 memory clock pins at 1066.67 MHz (run T18) and 19.0 ps at 1200 MHz (run T21), against 80 ps.
+     - ``make check-clock``; planted fault ``memory_clock_late``
+   * - L5
+     - ``STOPPED`` is 1 and an error response of a block in flight is still to come. ``CONTROL`` is written 0, and the response returns with an error in the cycle that the walker takes the clear. The halted walker's test read ``STOPPED`` before the clear, so the error was lost: ``STATUS`` read 0x1 and ``ERROR_CAUSE`` 0 while the block completed failed, and no ``IRQ_STATUS.ERROR`` was raised.
+     - minor
+     - Open. The interface specification states the case and tells software to clear ``CONTROL`` only once ``IDLE`` reads 1, as the replay already does (Errors). The mend (the error stops the ring again in that cycle, so ``STOPPED`` stays 1 with the new cause, and the register bank counts it as an ``IRQ_STATUS.ERROR`` event) moved synthesis and layout so far that the slower grade missed its area goal and both grades their clock schedule (run T22), so it was withdrawn and is kept for the next respin in ``tests/cases/l5``.
+     - run B4; ``test=clear_error`` in ``tests/cases/l5``, which fails on release 2.2 (run V3) and is not run by sign-off

@@ -4,13 +4,41 @@ Integration notes
 These notes are for the team that places ``ula`` in the modem. Port
 behaviour and the register map are in :doc:`interface`.
 
+Release 2.2
+-----------
+
+Release 2.2 lays both grades out again from the RTL, which holds release
+2.1's context commit refusal and three repairs of ``STATUS`` and of the error
+stop. The die, the pins and their order and the macro places are release
+2.0's, so the abstract's outline and pins are unchanged. The placement, the
+clock tree, the scan order and the routing are new, and so is every view:
+
+- ``IDLE`` reads 0 while a transport block is open, also while an orderly
+  stop waits for the rest of an open block, so software that waits for
+  ``IDLE`` before it writes ``RING_NEXT`` waits until the stop is complete.
+  A commit to an enabled context row is refused for as long as a block is
+  open.
+- After an error stop, ``IDLE`` reads 1 only once the block that the stop
+  closed has completed and is counted in ``BLOCKS_DONE`` and
+  ``ERROR_BLOCK``. In release 2.1 it could read 1 for one cycle before.
+- An ``ENABLE`` write that takes effect in the cycle of a data-read or write
+  error leaves the ring stopped. In release 2.1 dispatch then ran on past
+  ``ERROR_SLOT``, and a replay sent the later blocks again.
+- The ``ID`` register reads 0x554C4103, as in release 2.1.
+- The new register of release 2.1 (``ctx_stale``) is an ordinary register of
+  the register bank, and all 528 spare cells are free again.
+- The scan chains are stitched again, with the lengths in Scan below. Test
+  patterns are made again for each grade.
+- The fast grade clocks input staging 25 ps early, against 40 ps in the
+  slower grade (the specification, Clock tree and schedule).
+
 Release 2.1
 -----------
 
-Release 2.1 changes both grades in metal alone (:doc:`eco_ctx`). Every cell,
-filler and tap of release 2.0 keeps its master and place, so the die, pins,
-pin order, macros and clock tree are release 2.0's, and only M1 to M5 and V1
-to V4 differ:
+Release 2.1 changed both grades in metal alone (:doc:`eco_ctx`). Every cell,
+filler and tap of release 2.0 kept its master and place, so the die, pins,
+pin order, macros and clock tree were release 2.0's, and only M1 to M5 and V1
+to V4 differed:
 
 - A ``CTX_COMMAND`` commit from staging words that a core reset has cleared
   is refused: nothing is written, ``CTX_BUSY`` stays 0 and ``CTX_REFUSED``
@@ -23,12 +51,11 @@ to V4 differ:
   first staging write or read (see the interface specification, Core reset
   alone).
 - The ``ID`` register reads 0x554C4103 (revision 3).
-- Each grade's scan chain of 2,046 registers gains the new register and
-  holds 2,047, with an inverted scan output. Test patterns are made again
-  for each grade (table in Scan).
-- Each grade's timing models are made again from its ECO database. They
-  differ from release 2.0's only where the change's wires load the register
-  port's paths (``make ctx-handoff-compare``).
+- Each grade's scan chain of 2,046 registers gained the new register and
+  held 2,047, with an inverted scan output.
+- Each grade's timing models were made again from its ECO database. They
+  differed from release 2.0's only where the change's wires load the
+  register port's paths.
 
 Release 2.0
 -----------
@@ -244,31 +271,26 @@ length is odd.
      - Length (flops) in ``ula``
      - Length (flops) in ``ula_1200``
      - Scan output
-   * - 0 to 5 in ``ula``; 0 and 2 to 6 in ``ula_1200``
+   * - 0 to 4 in ``ula``; 1 to 5 in ``ula_1200``
      - ``core_clk``
      - 2,047
      - 2,047
      - inverted
-   * - 6 in ``ula``; 1 in ``ula_1200``
+   * - 5 and 6 in ``ula``; 0 and 6 in ``ula_1200``
      - ``core_clk``
-     - 2,046 (release 2.0), 2,047 (release 2.1)
-     - 2,046 (release 2.0), 2,047 (release 2.1)
-     - true (release 2.0), inverted (release 2.1)
+     - 2,046
+     - 2,046
+     - true
    * - 7
      - ``reg_clk``
      - 85
      - 85
      - inverted
 
-The lengths are those of release 2.0's databases (runs T17 and T16, ``make
-check-scan-shift``) and of release 2.1's (runs E3 and E4, ``make
-ctx-own-checks``). The order is cut along each grade's own clock tree, so
-the chain that held 2,046 registers differs between the grades: test
-patterns are made for each grade. Release 2.1 puts its new register,
-``spare_6_1_1_SDFHx1`` in both grades, into that chain, after
-``u_key_store.slot_bearer[0][1]`` in ``ula`` and after
-``u_walker.fetch_line[32]`` in ``ula_1200``. In release 1.2 chain 3 held
-2,049 registers, and chains 2, 4 and 6 held 2,046.
+The lengths are those of release 2.2's databases (runs T18 and T21, ``make
+check-scan-shift``). The order is cut along each grade's own clock tree, so
+the chains differ between the grades and test patterns are made for each
+grade. Release 2.1's chains held 2,047 registers each on core_clk.
 
 The memories are not scanned, and their enables are held off while
 ``scan_en`` is high.

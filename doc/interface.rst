@@ -597,7 +597,9 @@ once with padding and completed as failed. ``ERROR_CAUSE`` takes the first
 cause, ``STOPPED`` and ``IRQ_STATUS.ERROR`` are set. While ``STOPPED`` is 1, a
 later error only marks its own block failed. An error after ``STOPPED`` has
 been cleared stops the ring again with its own cause, also while ``ENABLE``
-is 0.
+is 0. An error that arrives in the core_clk cycle in which a write of 0 to
+``CONTROL`` clears ``STOPPED`` only marks its block failed, so software
+clears ``CONTROL`` only once ``IDLE`` reads 1, when no error is left to come.
 
 .. list-table::
    :header-rows: 1
