@@ -2,37 +2,37 @@ name,figure,value
 ula,bench_cycles,51252
 ula,bench_small_bytes_per_kcycle,2766
 ula,bench_throughput_bytes_per_kcycle,3196
-ula,cell_area_um2,11426.3
+ula,cell_area_um2,11477.8
 ula,core_area_um2,34668.7
 ula,die_area_um2,35489.1
 ula,die_aspect,1.39472
-ula,excepted_endpoints,856
+ula,excepted_endpoints,858
 ula,exceptions,10
-ula,hold_slack_ns,0.010404
+ula,hold_slack_ns,0.01255
 ula,max_delays_ns,4.9375
 ula,period_ns,0.9375
-ula,power_mw,72.9178
-ula,setup_slack_ns,0.046477
-ula,synth_cells,68575
-ula,timed_endpoints,60370
-ula,wire_length_um,581912
+ula,power_mw,73.1058
+ula,setup_slack_ns,0.035892
+ula,synth_cells,69059
+ula,timed_endpoints,60366
+ula,wire_length_um,602706
 ula_1200,bench_cycles,51221
 ula_1200,bench_small_bytes_per_kcycle,2801
 ula_1200,bench_throughput_bytes_per_kcycle,3198
-ula_1200,cell_area_um2,11465.3
+ula_1200,cell_area_um2,11521.3
 ula_1200,core_area_um2,34668.7
 ula_1200,die_area_um2,35489.1
 ula_1200,die_aspect,1.39472
-ula_1200,excepted_endpoints,856
+ula_1200,excepted_endpoints,858
 ula_1200,exceptions,10
-ula_1200,hold_slack_ns,0.01094
+ula_1200,hold_slack_ns,0.010228
 ula_1200,max_delays_ns,4.8333
 ula_1200,period_ns,0.8333
-ula_1200,power_mw,78.2198
-ula_1200,setup_slack_ns,0.029235
-ula_1200,synth_cells,68524
-ula_1200,timed_endpoints,60370
-ula_1200,wire_length_um,583141
+ula_1200,power_mw,78.7723
+ula_1200,setup_slack_ns,0.037749
+ula_1200,synth_cells,69325
+ula_1200,timed_endpoints,60366
+ula_1200,wire_length_um,593300
 ula_1200_ctx,bench_cycles,51221
 ula_1200_ctx,bench_small_bytes_per_kcycle,2801
 ula_1200_ctx,bench_throughput_bytes_per_kcycle,3198
