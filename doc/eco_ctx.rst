@@ -5,9 +5,11 @@ Release 2.1 refuses a ``CTX_COMMAND`` commit whose staging words a core reset
 has cleared, and reads revision 3 in ``ID``. The change is made in metal alone
 on both grades' release 2.0 routed databases (``build/flow/eco.odb`` and
 ``build/flow_1200/eco.odb``), from the spare cells that release 2.0 placed for
-it. Every cell, filler and tap keeps its master, place and orientation. The
-frozen design (``rtl/``, ``model/``, ``tb/``, the flow and ``signoff/ula.toml``
-and ``signoff/ula_1200.toml``) still rebuilds release 2.0.
+it. Every cell, filler and tap keeps its master, place and orientation. Its
+scripts and make targets run at commit 5e2d89f, where the frozen design
+(``rtl/``, ``model/``, ``tb/``, the flow and ``signoff/ula.toml`` and
+``signoff/ula_1200.toml``) rebuilds release 2.0. Later RTL holds the change,
+and each grade is laid out from it.
 
 Function
 --------

@@ -5,8 +5,8 @@ Release 1.2 sets the RLC poll bit P of an acknowledged-mode subPDU from bit 6
 of its descriptor's word 0 (``POLL``), as the interface specification gives
 it. The change is made as an ECO on release 1.1's routed database, so that the
 outline, the pins, the hand-off abstract and every placed cell stay as they
-are. The frozen design (rtl/, the flow scripts and ``signoff/ula.toml``) still
-rebuilds release 1.1's database. The ECO is the patches in ``eco/``, the
+are. Its scripts and make targets run at commit 5e2d89f. Later RTL holds the
+change, and each grade is laid out from it. The ECO is the patches in ``eco/``, the
 patch search ``flow/eco_cones.py`` and the stage ``flow/eco_poll.tcl``, with
 the sign-off configuration ``signoff/ula_poll.toml``.
 

@@ -479,17 +479,21 @@ the tree net whose arrival lands its loads nearest the intent. A memory's
 gate is an ``ICGx4``, since its 25 fF clock pin took 92 ps through the
 smaller gates. A gate hung one tree level above the leaves lands about 30 ps
 early at the tree stage, and the routed database reads the same gates 32 to
-43 ps early (run T7), so each intent is -40 ps and the tree stage aims 10 ps
-later than the intent. An offset is added only where a path or the
+43 ps early (run T7), so an intent is -40 ps where the tree offers such a
+net, and the tree stage aims 10 ps later than the intent. In the faster
+grade, input staging's nearest such nets land 18 to 21 ps early (run T19),
+so its intent there is -25 ps. An offset is added only where a path or the
 hold-buffer area gains from it. Skew inside a loop buys nothing, and the AES
 and packing loops meet timing without it, so they carry none. Every offset
 must come within 15 ps of its intent at SS. Unscheduled skew stays within
-80 ps. Hold buffers are kept under 9% of standard-cell area at FF, and SLVT
+80 ps over every core_clk sink that the schedule leaves alone: the
+registers and the clock pins of output staging, the keystream FIFO halves
+and the descriptor memory. Hold buffers are kept under 9% of standard-cell area at FF, and SLVT
 cells under 25% of all cells.
 
 The schedule of each grade gives each offset against the mean arrival at the
 core_clk registers, achieved at SS on the routed database (``make
-check-clock``, runs T17 and T16). The reasons were first measured at the
+check-clock``, runs T18 and T21). The reasons were first measured at the
 release 1.0 outline, where the run without the offset is N1 for input
 staging and R4 for the others (``runs/signoff-3.rst``: 111 hold buffers at
 input staging's inputs, 382 at the context memory's and 131 at output
@@ -502,18 +506,18 @@ writes into that memory keep their setup with it (path classes below).
    * - Group (clock gate)
      - Reason
      - Intent
-     - 1066.67 MHz (T17)
-     - 1200 MHz (T16)
+     - 1066.67 MHz (T18)
+     - 1200 MHz (T21)
    * - input staging banks 0 and 1 (``u_gather_reader.g_bank[*].u_stage.u_clock_gate.u_icg``)
      - R capture into the banks takes the hold buffers without it; the read into the bank mux and XOR gains the time
-     - -40 ps
-     - -36.0 and -38.9
-     - -39.6 and -32.5
+     - -40 ps (1066.67 MHz), -25 ps (1200 MHz)
+     - -29.0 and -33.7
+     - -18.2 and -21.2
    * - context memory (``u_walker.u_context.u_clock_gate.u_icg``)
      - the context write-back takes the hold buffers without it; the context read gains the time
      - -40 ps
-     - -26.3
-     - -32.3
+     - -25.8
+     - -28.6
    * - output staging banks 0 and 1 (``u_writer.g_bank[*].u_stage.u_clock_gate.u_icg``)
      - aligner into output staging takes the hold buffers without it; the read to the write port would gain the time
      - none in either grade
@@ -527,13 +531,14 @@ writes into that memory keep their setup with it (path classes below).
 
 The offsets halve at FF because the tree's delay does. The memory path
 classes, loops and port groups stand as follows in each grade, each at its
-worst path (``make path-classes`` with sign-off's parasitics of runs F18 and
-F17 on the databases of T17 and T16). That report is made by the router's
-timer, which read the fast grade's worst port path 1.1 ps above sign-off's
-(+30.3 against +29.2 ps). The block's worst setup path at 1066.67 MHz is not
-in a class: it runs from the register bank's ring slot count into the
-walker's ``posted_wrapped`` (+46.5 ps in sign-off); at 1200 MHz it is
-``axi_wr_bvalid`` into the writer's ``b_resp`` (+29.2 ps).
+worst path (``make path-classes`` with sign-off's parasitics of runs F24 and
+F25 on the databases of T18 and T21). That report is made by the router's
+timer, whose figures differ from sign-off's by a few ps. The block's worst
+setup path at 1066.67 MHz is not in a class: it runs from the gather reader's
+``release_tag`` into its ``rows_used`` (+35.9 ps in sign-off). At 1200 MHz it
+is ``axi_wr_wready`` into the writer's ``skid_count`` (+37.7 ps in sign-off),
+one of the AXI write port inputs, whose worst the router's timer reads at
++32.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -543,84 +548,84 @@ walker's ``posted_wrapped`` (+46.5 ps in sign-off); at 1200 MHz it is
      - 1200 MHz, setup at SS / hold at FF (ps)
      - Offset
    * - input staging read into the bank mux and XOR
-     - +442.9 / +182.3
-     - +345.5 / +189.1
-     - input staging -40 in both grades, which the read gains
+     - +446.7 / +182.5
+     - +336.0 / +187.6
+     - input staging -40 (1066.67 MHz) and -25 (1200 MHz), which the read gains
    * - R capture into input staging
-     - +234.5 / +22.6
-     - +178.7 / +21.3
-     - input staging -40 in both grades, for hold at the memory inputs
+     - +254.7 / +25.4
+     - +171.6 / +22.6
+     - input staging -40 (1066.67 MHz) and -25 (1200 MHz), for hold at the memory inputs
    * - aligner into output staging
-     - +182.5 / +25.6
-     - +117.1 / +25.4
+     - +214.5 / +24.5
+     - +200.5 / +25.1
      - none in either grade: its gates missed their intent, and its inputs take hold buffers
    * - output staging read to the write port
-     - +379.7 / +209.3
-     - +284.9 / +212.7
+     - +380.8 / +215.6
+     - +259.8 / +201.8
      - none in either grade
    * - keystream FIFO read
-     - +497.3 / +169.9
-     - +413.3 / +174.9
+     - +516.9 / +177.5
+     - +408.1 / +164.7
      - none: no path or hold buffer gains
    * - keystream FIFO write
-     - +399.3 / +26.0
-     - +331.5 / +27.3
+     - +241.7 / +24.4
+     - +299.8 / +28.2
      - none: hold buffers at the lower half's inputs (``runs/hold-2.0.rst``)
    * - context read
-     - +425.6 / +146.7
-     - +291.2 / +162.9
+     - +376.3 / +169.7
+     - +289.3 / +155.3
      - context -40 in both grades, which the read gains
    * - context write-back
-     - +176.5 / +31.6
-     - +93.2 / +20.0
+     - +109.3 / +22.7
+     - +130.4 / +27.0
      - context -40 in both grades, for hold at the memory inputs
    * - descriptor read
-     - +476.9 / +183.1
-     - +419.5 / +192.2
+     - +497.8 / +198.6
+     - +422.1 / +188.6
      - none: no path or hold buffer gains
    * - descriptor write
-     - +132.7 / +28.8
-     - +91.5 / +28.9
+     - +112.6 / +33.3
+     - +119.0 / +26.9
      - none: few hold buffers at its inputs
    * - AES round loop
-     - +78.6 / +88.5
-     - +41.2 / +87.7
+     - +40.7 / +95.2
+     - +113.1 / +70.5
      - none: a loop
    * - AES key schedule loop
-     - +84.7 / +36.6
-     - +31.6 / +29.9
+     - +41.4 / +27.8
+     - +62.0 / +35.2
      - none: a loop
    * - aligner fill-level loop
-     - +203.3 / +40.3
-     - +180.9 / +41.2
+     - +183.5 / +41.1
+     - +139.9 / +39.4
      - none: a loop
    * - walker ring slot counter
-     - +268.5 / +53.7
-     - +96.6 / +54.4
+     - +170.5 / +52.8
+     - +149.3 / +49.6
      - none: a loop
    * - AXI read port inputs
-     - +90.8 / +32.6
-     - +39.8 / +23.0
+     - +74.8 / +23.8
+     - +50.8 / +28.6
      - none: a port group
    * - AXI read port outputs
-     - +220.9 / +40.1
-     - +146.7 / +43.4
+     - +197.3 / +53.3
+     - +132.8 / +41.4
      - none: a port group
    * - AXI write port inputs
-     - +63.9 / +31.1
-     - +30.3 / +23.7
+     - +42.5 / +27.5
+     - +32.9 / +22.0
      - none: a port group
    * - AXI write port outputs
-     - +185.3 / +31.2
-     - +96.0 / +42.3
+     - +163.2 / +46.4
+     - +109.9 / +34.8
      - none: a port group
    * - register port inputs
-     - +1477.2 / +37.5
-     - +1470.5 / +22.1
+     - +1473.8 / +24.4
+     - +1469.8 / +24.3
      - none: a port group
    * - register port outputs
-     - +1790.0 / +52.8
-     - +1698.3 / +52.6
+     - +1786.8 / +51.9
+     - +1717.5 / +52.3
      - none: a port group
 
 
@@ -655,7 +660,5 @@ instead of needing buffers. The order is cut into equal chains, which go to
 the scan ports from west to east. In run T17 the chains change leaf 365 times
 where the stitch by location changed 7,034 times (in run F8 scan SI
 endpoints took 16 hold buffers where release 1.0 took 1,409). Both grades
-have seven core_clk chains, six of 2,047 registers and one of 2,046, and one
-reg_clk chain of 85. The spare flops stay off the chains. Release 2.1's
-change (:doc:`eco_ctx`) takes one spare flop into the chain of 2,046, so its
-databases have seven core_clk chains of 2,047.
+have seven core_clk chains, five of 2,047 registers and two of 2,046, and one
+reg_clk chain of 85 (runs T18 and T21). The spare flops stay off the chains.
