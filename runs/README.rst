@@ -690,3 +690,163 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``hold-2.0.rst``
+   * - T18
+     - e463ed0
+     - ``make gds`` and ``make own-checks``, grade 1066, release 2.2's database: every own check passed; insertion 249.9 ps, unscheduled skew 32.3 ps over 14,423 registers and 7 memory clock pins (registers alone 24.5 ps), offsets -29.0, -33.7 and -25.8 ps against -40 (worst miss 14.2 ps), port registers 9.2 ps (SS) and 5.9 ps (FF), 1,006 hold buffers (83.0 um2, 0.72%), SLVT 2.3%, utilization 58.0%, 2,525 nets on M7, scan chains 2,047 x 5 and 2,046 x 2 and 85; 69,059 cells at synthesis, 75,988 placed; no spare taken (``make check-placement``)
+     - +15.6 (flow)
+     - 0
+     - +12.8 (flow)
+     - 0
+     - 0
+     - 11,477.8
+     - ``release-2.2.rst``
+   * - T19
+     - e463ed0
+     - ``make gds`` and ``make check-clock``, grade 1200 with input staging's intent at -40 ps: schedule FAIL, the gates' loads 18.2 and 21.2 ps early (worst miss 21.8 ps against 15), since the nets one level above the leaves within reach of the two gates lie later with the new placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-2.2.rst``
+   * - T20
+     - e463ed0 with a wider search window for the scheduled gates (a trial, not kept)
+     - ``make gds`` and ``make check-clock``, grade 1200: the gates reached trunk nets; unscheduled skew 65 ps against 19 ps, the context gate -67.8 ps against -40 (schedule FAIL); withdrawn
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-2.2.rst``
+   * - T21
+     - 17c4d29
+     - ``make gds`` and ``make own-checks``, grade 1200 with input staging's intent at -25 ps: every own check passed; insertion 253.5 ps, unscheduled skew 19.0 ps over the same sinks (registers alone 19.0 ps), offsets -18.2 and -21.2 ps against -25 and -28.6 ps against -40 (worst miss 11.4 ps), port registers 5.8 ps (SS) and 6.2 ps (FF), 747 hold buffers (62.0 um2, 0.54%), SLVT 10.1%, utilization 58.1%, 2,268 nets on M7, scan chains 2,046, 2,047 x 5, 2,046 and 85; 69,325 cells at synthesis, 76,013 placed; no spare taken
+     - +32.5 (flow)
+     - 0
+     - +10.5 (flow)
+     - 0
+     - 0
+     - 11,521.3
+     - ``release-2.2.rst``
+   * - V1
+     - 2e6e959 (testbench patch), RTL of f4080ad and of e463ed0
+     - the patched testbench's runs ``stop_open``, ``enable_error`` and ``idle_close`` at 0.9375 and 0.8333 ns: on release 2.1's RTL (f4080ad) each fails (``STATUS`` 0x1 500 cycles after ``ENABLE`` was cleared; ``RING_NEXT`` 27 against ``ERROR_SLOT`` 9; ``STATUS`` 0x3 with the closed block's write still to come), on e463ed0 each passes in both grades; the planted faults ``idle_registered``, ``enable_meets_error`` and ``idle_open_block`` each fail their run
+     -
+     -
+     -
+     -
+     -
+     -
+     - commit 2e6e959
+   * - V2
+     - 4336d21 (a scratch bench, not kept)
+     - the register port's longest access, from the RTL's bridge and a scratch bench through the ports at both grades' rated clocks, single and back to back: ``reg_ack`` rises 3 or 4 reg_clk cycles after the edge that samples ``reg_req`` (at most 16 ns), 5 cycles (20 ns) counted from the host's edge that raises ``reg_req``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``doc/interface.rst``, Register port
+   * - B4
+     - e463ed0
+     - review of release 2.2's RTL on the hand-overs between the walker, the register bank, the aligner and the writer, with directed benches through the ports: an error response in the cycle that the walker takes the clear of ``STOPPED`` is lost (row L5, open); with ``ENABLE`` 1, an empty ring and a write error on the last block, ``IDLE`` reads 1 in the cycle ``STOPPED`` rises, 0 for two cycles, then 1 again, the counters final throughout; no other hand-over found at fault
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``doc/design_review.rst``, row L5
+   * - T22
+     - 0d50b91 (the mend of row L5, withdrawn in 666506b)
+     - synthesis 70,902 cells and 9,821.9 um2 against 69,059 and 9,691.8; ``make gds`` in both grades: grade 1066's routed cell area 11,544.5 um2 against its 11,524 um2 goal, and the schedule missed its intent by 18.8 ps (grade 1066) and 21.1 ps (grade 1200) against 15; withdrawn
+     -
+     -
+     -
+     -
+     -
+     - 11,544.5 (grade 1066)
+     - commit 666506b
+   * - V3
+     - fe9b819 (``tests/cases/l5``), RTL of 666506b
+     - the test ``clear_error`` (``tests/cases/l5/bench.patch``) in both grades: on release 2.2's RTL it fails (``STATUS`` 0x1 and ``ERROR_CAUSE`` 0 where 0x3 and cause 3 are expected); with ``tests/cases/l5/rtl.patch`` it passes in 16 rounds per grade, and each of its two planted faults fails it
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tests/cases/l5/README.rst``
+   * - M1
+     - 394a9fd
+     - ``signoff run signoff/ula.toml --only lock,design,bench,coverage,mutants -j 4`` (CI's sign-off run): PASS; 28 of 30 mutants and 20 of 20 control mutants caught, the same two survivors as release 2.0's F19; line coverage 99.4%, branch coverage 99.2%; ``make proof-walker`` PASS (16 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``README.md``, Open items
+   * - H13, H14
+     - 394a9fd (the databases of T18 and T21)
+     - ``make hold-padding`` in both grades: by a zero-delay estimate 532 of 1,006 and 448 of 747 hold buffers could go together at the 10 ps margin in both modes, most in the class of other ends (paths from input ports)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``README.md``, Open items
+   * - F24
+     - 2e6e959 (configuration), T18's database
+     - ``signoff run signoff/ula.toml --record --only design,bench,size,placement,routing,parasitics,slack,exceptions,sdc,constrained,power,ir,goals`` (794 s): 13 passed; setup +35.9, +158.3 and +223.0 ps at SS, TT and FF, hold +12.6 ps at FF, shift setup +4.47 ns, 73.1 mW, IR drop 0.60% (4.19 mV), goals 9 of 9; figures written to ``signoff.csv``
+     - +35.9 (sign-off)
+     - 0
+     - +12.6 (sign-off)
+     - 0
+     - 0
+     - 11,477.8
+     - ``release-2.2.rst``
+   * - F25
+     - 2e6e959 (configuration), T21's database
+     - ``signoff run signoff/ula_1200.toml --record`` with the same checks: 13 passed; setup +37.7, +125.6 and +166.0 ps at SS, TT and FF, hold +10.2 ps at FF, shift setup +4.46 ns, 78.8 mW, IR drop 0.85% (5.9 mV); figures written to ``signoff.csv``
+     - +37.7 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 11,521.3
+     - ``release-2.2.rst``
+   * - F26
+     - 394a9fd
+     - the release run's steps in a clone that lay elsewhere on the machine: ``make gds`` in both grades (506 s; DEFs equal T18's and T21's), ``make signoff SIGNOFF_ARGS="-j 14 --release"`` (38 min): SIGNOFF PASS on ``ula`` and ``ula_1200``, 29 passed each, 31 of 31 faults, record 19 of 19, own checks passed; ``lock`` found no locked limits beside the clone and read not applicable, so F27 repeated the run
+     - +35.9, +37.7 (sign-off)
+     - 0
+     - +12.6, +10.2 (sign-off)
+     - 0
+     - 0
+     - 11,477.8, 11,521.3
+     - ``release-2.2.rst``
+   * - F27
+     - 394a9fd
+     - release run of release 2.2 in a fresh clone beside the project with no build folder: ``make gds`` for both grades (558 s; both DEFs equal T18's and T21's), then ``make signoff SIGNOFF_ARGS="-j 14 --release"`` (41 min): SIGNOFF PASS on ``ula`` and ``ula_1200``, 30 checks passed each (lock, goals and record among them), 31 of 31 planted faults each, figures equal to F24's and F25's; own checks passed on both databases
+     - +35.9, +37.7 (sign-off)
+     - 0
+     - +12.6, +10.2 (sign-off)
+     - 0
+     - 0
+     - 11,477.8, 11,521.3
+     - ``release-2.2.rst``
+   * - H15, H16
+     - 394a9fd, F27's clone
+     - ``make handoff-compare`` and ``make handoff-check`` for each grade on the release run's clone, release 1.2's views built at 17a8ee0 in a worktree: in both grades the abstract's outline and all 495 pins equal release 1.2's and every arc is in both (1,964 tables a corner; largest change 234.6 ps in grade 1066 and 311.6 ps in grade 1200, on output arcs), and every hand-off check passed: flat timing within 0.0 ps of F27 in both modes at every corner, the timing models at most 0.2 ps optimistic
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release-2.2.rst``
