@@ -10,140 +10,145 @@ own clock, and asks for an RLC poll in any acknowledged-mode subPDU through
 its descriptor. The block is implemented flat in ASAP7 with eight SRAM
 macros, in two speed grades from one RTL on one die, pin plan and macro
 placement: `ula` at 1066.67 MHz and `ula_1200` at 1200 MHz. Each grade
-carries 48 tiles of spare cells for later changes in metal. Release 2.1
-(`ula_ctx`, `ula_1200_ctx`) is the first such change: it is built in metal
-alone on each grade's release 2.0 database, which the head's sources
-rebuild.
+carries 48 tiles of spare cells for later changes in metal. Release 2.2 lays
+both grades out again from the RTL, which holds release 2.1's context commit
+refusal and the repairs of `STATUS` and of the error stop below.
 
 <img src="runs/layout.png" width="300" alt="routed layout">
 
 The routed layout of the 1066.67 MHz grade (`runs/layout.png`, made by
-`make picture` from run T17's DEF and reduced in size; fill and the
+`make picture` from run T18's DEF and reduced in size; fill and the
 M8/M9 mesh hidden). Input staging is the west column, output staging the
 east column, the keystream FIFO centre-west, contexts and descriptors on the
-north edge. The fast grade's layout is `runs/layout-1200.png`.
+north edge. The fast grade's layout is `runs/layout-1200.png` (run T21).
 
 ## Targets and results
 
 Figures come from the run named in the last column; runs are listed in
 `runs/README.rst`. Items that are not met stand in `tb/pending` and under
-"Open items" below. The table gives release 2.0, which the head's sources
-build; release 2.1's figures, which equal these or differ by a few tenths of
-a ps, are in its section below.
+"Open items" below.
 
 | Target | Limit | `ula`, 1066.67 MHz | `ula_1200`, 1200 MHz | Run |
 |---|---|---|---|---|
-| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 0.9375 ns and 0.8333 ns | +46.5 ps (func); +184.5 ps at TT, +240.7 ps at FF | +29.2 ps (func); +124.6 ps at TT, +166.8 ps at FF | F19 |
-| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; shift setup +4.48 ns | met; shift setup +4.46 ns | F19 |
-| hold at SS and FF, 8 ps uncertainty | 0 | +10.4 ps worst (FF), both modes | +10.9 ps worst (FF), both modes | F19 |
-| AXI read / write port budgets | 375 ps / 470 ps each way, in both grades | constrained as stated, met | constrained as stated, met | F19 |
-| register port and `irq` | 2.0 ns each way | constrained as stated, met | constrained as stated, met | F19 |
-| core_clk insertion at every sink, SS | at most 350 ps | 266.9 ps | 254.2 ps | F19, `check-clock` |
-| unscheduled skew | at most 80 ps | 37.2 ps | 38.6 ps | F19, `check-clock` |
-| scheduled offsets | within 15 ps of intent | three gates at -40 ps (input staging, context), achieved -26.3 to -38.9 ps (13.7 ps worst) | the same gates, achieved -32.3 to -39.6 ps (7.7 ps worst) | F19, `check-clock` |
-| AXI port registers against the mean | 30 ps at SS and FF | 8.5 ps (SS), 7.2 ps (FF) | 8.9 ps (SS), 5.1 ps (FF) | F19, `check-clock` |
-| hold buffers at FF | under 9% of cell area | 0.59% (803 cells, 66.8 um2) | 0.55% (770 cells, 63.5 um2) | F19, `check-area` |
-| SLVT cells | at most 25% | 3.1% | 4.5% (the plan's share, `doc/speed_1200.rst`) | F19, `check-area` |
-| utilization | 56% sizes the outline; reported | 57.8% after routing | 58.0% after routing | F19, `check-area` |
-| outline | 1.4:1, at most 37,900 um2; release 1.2's die | 159.516 x 222.48 um die, 35,489 um2 (1.3947), equal to release 1.2's | the same die | F19, `check-area`, H6 |
-| signal routing | M1 to M7 | M2 to M7, nothing above M7 | M2 to M7, nothing above M7 | F19, `check-layers` |
-| global route | no overflow | no overflow, no DRC marker | no overflow, no DRC marker | T17, T16 |
-| static IR drop | 2% per rail at the grade's power | 0.60% (4.2 mV) at 72.9 mW, estimate (macro power as stated) | 0.79% (5.5 mV) at 78.2 mW, estimate | F19 |
-| power at the workload | reported | 72.9 mW (estimate) | 78.2 mW (estimate) | F19 |
-| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | 3,198 | F19 (`test=workload`) |
-| small packets (40 to 80 bytes) | not below release 1.0's 2,766 | 2,766 bytes per 1,000 cycles | 2,801 bytes per 1,000 cycles (read latency in cycles; see Open items) | F19 (`test=small`) |
-| standard-cell area, spares included | `ula`: at most 11,524 um2 routed; `ula_1200`: reported | 11,426.3 um2 (goal met) | 11,465.3 um2 | F19 (`goals`) |
-| size | about 50,000 placed cells (estimate); plan corrected to the measured size | 68,575 cells at synthesis, 75,289 placed | 68,524 at synthesis, 75,325 placed | F19 |
-| spare cells | a provision for a metal-only change | 48 tiles, 528 cells, 79.8 um2, every tile complete and tied | the same | T17, T16 (`make check-placement`) |
-| scan chains | balanced | 2,047 x 6 and 2,046 on core_clk, 85 on reg_clk | the same lengths | F19, `check-scan-shift` |
-| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed, 25 of 25 planted faults caught, own checks passed | SIGNOFF PASS, 30 checks passed, 25 of 25 planted faults caught, own checks passed | F19 (9466ff3), F20 (34daef6), F23 (6673233) |
+| core_clk, setup at SS, 5% OCV, 28 ps uncertainty | 0.9375 ns and 0.8333 ns | +35.9 ps (func); +158.3 ps at TT, +223.0 ps at FF | +37.7 ps (func); +125.6 ps at TT, +166.0 ps at FF | F24, F25 |
+| reg_clk and scan_clk | 250 MHz, 100 MHz (shift) | met; shift setup +4.47 ns | met; shift setup +4.46 ns | F24, F25 |
+| hold at SS and FF, 8 ps uncertainty | 0 | +12.6 ps worst (FF), both modes | +10.2 ps worst (FF), both modes | F24, F25 |
+| AXI read / write port budgets | 375 ps / 470 ps each way, in both grades | constrained as stated, met | constrained as stated, met | F24, F25 |
+| register port and `irq` | 2.0 ns each way | constrained as stated, met | constrained as stated, met | F24, F25 |
+| core_clk insertion at every sink, SS | at most 350 ps | 249.9 ps | 253.5 ps | T18, T21 (`check-clock`) |
+| unscheduled skew, every core_clk sink that carries no offset | at most 80 ps | 32.3 ps over 14,423 registers and 7 memory clock pins (output staging, both keystream FIFO halves on read and write, descriptors); the registers alone 24.5 ps | 19.0 ps over the same sinks; the registers alone 19.0 ps | T18, T21 (`check-clock`) |
+| scheduled offsets | within 15 ps of intent | input staging at -40 ps: -29.0 and -33.7 ps; context at -40 ps: -25.8 ps (14.2 ps worst) | input staging at -25 ps: -18.2 and -21.2 ps; context at -40 ps: -28.6 ps (11.4 ps worst) | T18, T21 (`check-clock`) |
+| AXI port registers against the mean | 30 ps at SS and FF | 9.2 ps (SS), 5.9 ps (FF) | 5.8 ps (SS), 6.2 ps (FF) | T18, T21 (`check-clock`) |
+| hold buffers at FF | under 9% of cell area | 0.72% (1,006 cells, 83.0 um2) | 0.54% (747 cells, 62.0 um2) | T18, T21 (`check-area`) |
+| SLVT cells | at most 25% | 2.3% | 10.1% (`doc/speed_1200.rst`) | T18, T21 (`check-area`) |
+| utilization | 56% sizes the outline; reported | 58.0% after routing | 58.1% after routing | T18, T21 (`check-area`) |
+| outline | 1.4:1, at most 37,900 um2; release 1.2's die | 159.516 x 222.48 um die, 35,489 um2 (1.3947), equal to release 1.2's | the same die | F24, F25 (`goals`) |
+| signal routing | M1 to M7 | M2 to M7, nothing above M7 | M2 to M7, nothing above M7 | F24, F25, `check-layers` |
+| global route | no overflow | no overflow, no DRC marker | no overflow, no DRC marker | T18, T21 |
+| static IR drop | 2% per rail at the grade's power | 0.60% (4.2 mV) at 73.1 mW, estimate (macro power as stated) | 0.85% (5.9 mV) at 78.8 mW, estimate | F24, F25 |
+| power at the workload | reported | 73.1 mW (estimate) | 78.8 mW (estimate) | F24, F25 |
+| throughput, 160 KiB block | at least 3,072 bytes per 1,000 cycles | 3,196 | 3,198 | F24, F25 (`test=workload`) |
+| small packets (40 to 80 bytes) | not below release 1.0's 2,766 | 2,766 bytes per 1,000 cycles | 2,801 bytes per 1,000 cycles (read latency in cycles; see Open items) | F24, F25 (`test=small`) |
+| standard-cell area, spares included | `ula`: at most 11,524 um2 routed; `ula_1200`: reported | 11,477.8 um2 (goal met) | 11,521.3 um2 | F24, F25 (`goals`) |
+| size | about 50,000 placed cells (estimate); plan corrected to the measured size | 69,059 cells at synthesis, 75,988 placed | 69,325 at synthesis, 76,013 placed | F24, F25 |
+| spare cells | a provision for a metal-only change | 48 tiles, 528 cells, every tile complete and tied | the same | T18, T21 (`make check-placement`) |
+| scan chains | balanced | 2,047 x 5 and 2,046 x 2 on core_clk, 85 on reg_clk | the same lengths | T18, T21 (`check-scan-shift`) |
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed (lock and record among them), 31 of 31 planted faults caught; own checks all passed | SIGNOFF PASS, 30 checks passed (lock and record among them), 31 of 31 planted faults caught; own checks all passed | F27 |
 
-F19 is the release run, made in a fresh clone beside the project with no
-build folder: `make gds` built both grades from the RTL at commit 6633e37,
-the clone was brought forward to commit 9466ff3, which adds only the
-records, and `make signoff SIGNOFF_ARGS="-j 14 --release"` found every stage
-up to date, signed each grade off and ran the own checks on its database
-(`runs/release-2.0.rst`). Release 2.0 is commit 9466ff3. Later commits add
-the error-order check and strengthen the key store's check, and change
-documents, run records and the `pin-plan` make target. F20 repeated the
-release run at commit 34daef6 in a fresh clone: the same DEFs, SIGNOFF PASS
-with `--release` on both configurations with every figure equal to F19's,
-and the own checks passed, the two new ones included. F18 and F17 are the
-`--record` runs of `ula` and `ula_1200` at commit 6633e37 on the same
-databases, which wrote `runs/signoff.csv`; the release's `record` check
-compares with them. T17 (commit 6633e37) and T16 (commit 6574e43; grade
-1200's settings are unchanged at 6633e37, and the clone rebuilt the same DEF
-there) are the flow runs that built those databases. H6 is the hand-off
-run on F19's clone at commit 9466ff3. Power and IR drop are
-estimates: the memories have typical-only timing views and the power that
-the specification states.
+The throughput rows are the testbench's runs `workload` and `small` (the
+testbench README), each at seed 1. The 160 KiB block is one block of 108
+subPDUs of 1,500-byte packets, each in one fragment and wholly ciphered, on
+four bearers. Small packets are two 8 KiB blocks of 40 to 80-byte packets in
+one or two fragments at random cipher offsets, on six bearers of which four
+cipher. In both, the first R beat of a burst comes 16 to 200 core_clk cycles
+after its AR handshake and later beats at a 90% valid rate, `axi_rd_arready`,
+`axi_wr_awready` and `axi_wr_wready` are high in 85, 90 and 95% of cycles,
+and each B response comes 1 to 30 cycles after its burst's last W beat, in
+order. Throughput is the block bytes times 1,000 over the core_clk cycles
+from the `ENABLE` write to the last B handshake.
+
+T18 and T21 are the flow runs that built release 2.2's databases (grade 1066
+at commit e463ed0, grade 1200 at commit 17c4d29, whose schedule differs).
+F24 and F25 are the `--record` runs on them at commit 2e6e959's configuration, which
+wrote `runs/signoff.csv`; the release's `record` check compares with them.
+F27 is the release run: a fresh clone of commit 394a9fd beside the project
+with no build folder, `make gds` in both grades (558 s; both DEFs equal
+T18's and T21's), then `make signoff SIGNOFF_ARGS="-j 14 --release"`
+(41 min), and the hand-off views of each grade with their check and their
+comparison with release 1.2's (H15, H16; `runs/release-2.2.rst`). Power and IR drop are estimates: the memories have
+typical-only timing views and the power that the specification states.
+
+## Release 2.2
+
+Release 2.2 is laid out again in both grades from the RTL, with the die,
+pins, pin order and macro places of release 2.0, so the abstract's outline
+and pins are unchanged (equal to release 1.2's in runs H15 and H16). The RTL holds release 2.1's refusal of a
+`CTX_COMMAND` commit from staging words that a core reset has cleared, and
+mends three faults that simulation of release 2.1 found (review rows L1 to
+L3, `doc/design_review.rst`):
+
+- `IDLE` read 1 for one cycle while a block that an error stop had closed was
+  still in the aligner, so software could read an old `ERROR_BLOCK` and
+  replay from the wrong block. The aligner's and its sequencer's idle were
+  registers of their state; every term of `IDLE` is now current state.
+- An error response that met the `ENABLE` write set `STOPPED` while the
+  walker left its halt on the old value and dispatched the rest of the ring.
+  The walker now stays halted in the cycle of such an error.
+- `IDLE` read 1 while an orderly stop waited in an open block with no
+  subPDU. An open block now counts, which also refuses a commit to an enabled
+  context row while a block is open.
+
+The clock check takes the unscheduled skew over every core_clk sink that
+carries no offset, memory clock pins included (row L4), and the fast grade
+clocks input staging 25 ps early instead of 40 (`flow/grade_1200.tcl`). The
+`ID` register reads 0x554C4103, as in release 2.1. The testbench in `tb/` is
+the locked copy. `tests/ula_tb.patch` adds the `ID` value and the runs
+`ctx_reset`, `stop_open`, `enable_error` and `idle_close`, and sign-off runs
+the patched copy (`make bench-source`). Each new run fails on release 2.1's
+RTL and passes on release 2.2's, in both grades (run V1), and a planted
+fault puts each fault back (`idle_registered`, `enable_meets_error`,
+`idle_open_block`, `ctx_stale_ignored`, `id_release_2_0`,
+`memory_clock_late`).
+
+| Figure | `ula` 2.1 (F23) | `ula` 2.2 (F24, T18) | `ula_1200` 2.1 (F23) | `ula_1200` 2.2 (F25, T21) |
+|---|---|---|---|---|
+| setup at SS, TT, FF (func) | +46.2, +184.4, +240.4 ps | +35.9, +158.3, +223.0 ps | +29.0, +124.6, +166.5 ps | +37.7, +125.6, +166.0 ps |
+| hold at FF, both modes | +10.4 ps | +12.6 ps | +10.9 ps | +10.2 ps |
+| unscheduled skew | 37.2 ps (registers alone) | 32.3 ps (memories included) | 38.6 ps (registers alone) | 19.0 ps (memories included) |
+| scheduled offsets, worst miss | 13.7 ps | 14.2 ps | 7.7 ps | 11.4 ps |
+| standard-cell area | 11,426.3 um2 | 11,477.8 um2 | 11,465.3 um2 | 11,521.3 um2 |
+| cells at synthesis, placed | 68,575, 75,289 | 69,059, 75,988 | 68,524, 75,325 | 69,325, 76,013 |
+| hold buffers, SLVT | 803, 3.1% | 1,006, 2.3% | 770, 4.5% | 747, 10.1% |
+| power at the workload, IR drop (estimates) | 72.9 mW, 0.60% | 73.1 mW, 0.60% | 78.2 mW, 0.79% | 78.8 mW, 0.85% |
+| throughput, small packets | 3,196, 2,766 | 3,196, 2,766 | 3,198, 2,801 | 3,198, 2,801 |
+| spare cells free | 517 | 528 | 517 | 528 |
+
+The idle registers of the aligner and its sequencer go, and the register
+bank's `ctx_stale` is now in the RTL rather than a spare flop, so each grade
+has 14,412 scan flops against release 2.1's 14,414. A new netlist moves the
+placement, and the slower grade's worst path is now the gather reader's
+release tag into its row count (+35.9 ps); the fast grade's is `axi_wr_wready` into the writer's skid count (+37.7 ps).
+
+Release 2.1's ECO in metal alone and release 1.2's ECO stage are no longer
+part of the build or CI, since the RTL holds both changes. Their scripts,
+patches and configurations stay in the tree (`flow/eco_*.tcl`,
+`flow/eco_*.py`, `eco/`, `signoff/ula_ctx.toml` and
+`signoff/ula_1200_ctx.toml`) and run at commit 5e2d89f: `git checkout 5e2d89f &&
+make signoff` rebuilds release 2.0 in both grades and release 2.1's ECO on
+each, and signs off all four.
 
 ## Release 2.1
 
 Release 2.1 is commit 6673233, signed off by its release run F23 in a fresh
-clone with no build folder (`runs/release-2.1.rst`): `make gds` and `make ctx
-ctx-gds` for both grades, then `make signoff SIGNOFF_ARGS="-j 14 --release"`
-(153 min), SIGNOFF PASS with `--release` on `ula`, `ula_ctx`, `ula_1200` and
-`ula_1200_ctx`, and the own checks passed on all four databases. Later
-commits add the run records and the touched-endpoint check of `make
-ctx-report`. It changes both grades in metal alone (`doc/eco_ctx.rst`). A
-`CTX_COMMAND` commit from staging words that a core reset has cleared is
-refused: nothing is written, `CTX_BUSY` stays 0 and `CTX_REFUSED` reads 1.
-In release 2.0 such a commit, pending during the reset or repeated after it
-by the register port, wrote the cleared words, a row of zeros that disabled
-the bearer and zeroed its key (review row G13). The words become valid again
-at any staging write or at a read command's load. The `ID` register reads
-0x554C4103 (revision 3). Software that follows release 2.0's rules sees no
-other change; the interface specification (Core reset alone) and the
-integration notes say what software does after a core reset.
-
-The head's `rtl/`, `model/` and `tb/` stay release 2.0's, so the head still
-rebuilds release 2.0 in both grades (`signoff/ula.toml`,
-`signoff/ula_1200.toml`). Release 2.1 is built on each grade's release 2.0
-database:
-
-| Grade | Configuration | Start | ECO database |
-|---|---|---|---|
-| 1066 | `signoff/ula_ctx.toml` | `build/flow/eco.odb` | `build/eco/ctx.odb` |
-| 1200 | `signoff/ula_1200_ctx.toml` | `build/flow_1200/eco.odb` | `build/eco_1200/ctx.odb` |
-
-`make eco-source` applies `eco/ctx_rtl.patch` and `eco/ctx_tb.patch` to a
-copy in `build/eco/src` (the model needs no change), and `make eco-synth`
-synthesizes it per grade as the reference for equivalence. `make ctx` binds
-the spare plan `eco/ctx_spares.txt` to the grade's nets and free spares
-(`flow/eco_spares.py`, which checks every next state against that
-synthesis) and runs the stage `flow/eco_ctx.tcl`. `make signoff` builds and
-signs off all four configurations, with the own checks on each database.
-
-- Spare cells: 11 taken in each grade, one `SDFHx1`, three `AO32x1`, two
-  `NOR2x1`, two `INVx1`, `OA22x2`, `AOI22x1` and `OAI22x1`, from tiles 5_1,
-  5_2, 6_1 and 7_1 beside the register bank; 517 left (95 `SDFHx1`, 45
-  `AO32x1`, 46 `NOR2x1`, 94 `INVx1`, 47 each of `OA22x2`, `AOI22x1` and
-  `OAI22x1`, 48 each of `NAND2x1` and `BUFx2`; runs E3 and E4 at commit
-  985ed0d). No cell, filler or tap is added, removed, moved or resized
-  (sign-off's `frozen` check, F23 at 6673233).
-- Masks: the wiring changes on M1 to M5 and V1 to V4, nine masks; M6 to M9
-  and V5 to V8 are unchanged (E3, E4 by `flow/eco_layers.py`; F23's `frozen`). M5 changes only where the change taps three
-  long nets of release 2.0.
-- Scan: the new register joins each grade's chain of 2,046, so all seven
-  core_clk chains hold 2,047 registers (E3, E4, F23); that chain's output
-  turns inverted, and test patterns are made again.
-
-| Figure | `ula` 2.0 (F19 at 9466ff3) | `ula_ctx` 2.1 (F21 at 585d56b, F23 at 6673233, E3 at 985ed0d) | `ula_1200` 2.0 (F19 at 9466ff3) | `ula_1200_ctx` 2.1 (F22 at 585d56b, F23 at 6673233, E4 at 985ed0d) |
-|---|---|---|---|---|
-| setup at SS, TT, FF (func) | +46.5, +184.5, +240.7 ps | +46.2, +184.4, +240.4 ps | +29.2, +124.6, +166.8 ps | +29.0, +124.6, +166.5 ps |
-| hold at FF, both modes | +10.4 ps | +10.4 ps | +10.9 ps | +10.9 ps |
-| shift setup at SS | +4.48 ns | +4.48 ns | +4.46 ns | +4.46 ns |
-| insertion, unscheduled skew | 266.9, 37.2 ps | 266.9, 37.2 ps | 254.2, 38.6 ps | 254.2, 38.6 ps |
-| scheduled offsets, worst miss | 13.7 ps | 13.7 ps | 7.7 ps | 7.7 ps |
-| AXI port registers against the mean, SS and FF | 8.5, 7.2 ps | 8.5, 7.2 ps | 8.9, 5.1 ps | 8.9, 5.1 ps |
-| hold buffers, SLVT | 803 (0.59%), 3.1% | 803 (0.59%), 3.1% | 770 (0.55%), 4.5% | 770 (0.55%), 4.5% |
-| standard-cell area, spares included | 11,426.3 um2 | 11,426.3 um2 (goal 11,524) | 11,465.3 um2 | 11,465.3 um2 |
-| signal routing | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| power at the workload, IR drop (estimates) | 72.9 mW, 0.60% | 72.9 mW, 0.60% | 78.2 mW, 0.79% | 78.2 mW, 0.79% |
-| throughput, small packets (bytes per 1,000 cycles) | 3,196, 2,766 | 3,196, 2,766 | 3,198, 2,801 | 3,198, 2,801 |
-| cells added, removed, moved, resized; nets with new wires | | 0, 0, 0, 0; 33 | | 0, 0, 0, 0; 30 |
-| sign-off | SIGNOFF PASS `--release` (F19 at 9466ff3, F20 at 34daef6, F23 at 6673233) | SIGNOFF PASS `--release`, 31 checks (F23 at 6673233) | SIGNOFF PASS `--release` (F19, F20, F23) | SIGNOFF PASS `--release`, 31 checks (F23 at 6673233) |
+clone (`runs/release-2.1.rst`). It changed both grades in metal alone on
+their release 2.0 databases (`doc/eco_ctx.rst`): 11 spare cells in each
+grade, no cell added, removed, moved or resized, M1 to M5 and V1 to V4
+changed. A `CTX_COMMAND` commit from staging words that a core reset has
+cleared is refused: nothing is written, `CTX_BUSY` stays 0 and `CTX_REFUSED`
+reads 1. In release 2.0 such a commit wrote the cleared words, a row of zeros
+that disabled the bearer and zeroed its key (review row G13). The `ID`
+register reads 0x554C4103 (revision 3). Its figures are in the table above
+and in `runs/release-2.1.rst`.
 
 ## Release 2.0
 
@@ -322,9 +327,7 @@ The test command, also run by continuous integration:
 It runs the testbench with coverage and mutants (`signoff run
 signoff/ula.toml --only lock,design,bench,coverage,mutants`), the fast
 grade's lock, design and bench at 0.8333 ns (`signoff run
-signoff/ula_1200.toml --only lock,design,bench`), the lock, design and
-patched bench of both release 2.1 configurations (`make ci-signoff-ctx`),
-the order of error causes
+signoff/ula_1200.toml --only lock,design,bench`), the order of error causes
 on the RTL (`make check-error-order`), synthesis and the flow of
 the 1066.67 MHz grade through detailed placement with its checks
 (unconstrained endpoints, unmatched constraints, illegal macros, broken
@@ -342,11 +345,8 @@ configuration `ula`, folder `build/flow`) or `GRADE=1200` (configuration
 | `make own-checks` | the project's own checks on the grade's routed database (below) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode and corner of the grade's database in `build/handoff` (`build/handoff_1200`) |
 | `make handoff-check`, `handoff-compare` | the views read as the chip would read them, against sign-off; release 1.2's views, built at its commit, beside the grade's |
-| `make signoff` | every result of both grades and of release 2.1's ECO on each, from a clean checkout, then sign-off and the own checks on each of the four databases |
-| `make eco-source`, `eco-synth` | release 2.1's patches in `eco/` applied to a copy (`build/eco/src`), and its synthesis per grade (`build/eco`, `build/eco_1200`) |
-| `make ctx-search`, `ctx`, `ctx-gds`, `ctx-report`, `ctx-picture` | release 2.1: the patch search, the ECO in metal alone on the grade's release 2.0 database, its GDS, the touched endpoints before and after in both modes, and the picture of the spares taken |
-| `make ctx-own-checks`, `ctx-handoff`, `ctx-handoff-check`, `ctx-handoff-compare` | the own checks and the placement check on the ECO database; its views, their check, and their comparison with release 2.0's views built at its commit |
-| `make poll` | release 1.2's ECO stage, which places new cells, for a change that needs base layers |
+| `make bench-source` | the testbench that sign-off runs: `tb/` as locked, with `tests/ula_tb.patch` applied in `build/bench` (the `ID` of the head's RTL and the runs that the locked copy lacks) |
+| `make signoff` | every result of both grades from a clean checkout, then sign-off and the own checks on each database |
 | `make hold-padding` | the hold buffers that the routed database could do without (estimate) |
 | `make model-check` | the reference model against FIPS-197 and TS 33.401 vectors |
 
@@ -399,23 +399,20 @@ Changes after the freeze, each with its reason:
 These cover what `signoff` does not measure. Each prints a PASS or FAIL line
 with its figure and was seen to fail on a broken input. `make signoff` runs
 them on each grade's final database after its sign-off (`make own-checks
-GRADE=1066` and `GRADE=1200`), and on each release 2.1 database with the
-placement check, which there counts the spares taken and left (`make
-ctx-own-checks`). On the release 2.1 databases (E3 and E4 at commit 985ed0d, and F23 at 6673233) every check gives the
-figures below, except the scan shift, whose seven core_clk chains hold 2,047
-registers each.
+GRADE=1066` and `GRADE=1200`). The figures below are those of T18 and T21,
+which the release run F27 rebuilt with the same DEFs.
 
-| Target | Check | `ula` (T17, F19) | `ula_1200` (T16, F19) |
+| Target | Check | `ula` (T18) | `ula_1200` (T21) |
 |---|---|---|---|
-| scan shift through every chain on the routed netlist | `make check-scan-shift` | 8 chains (2,047 x 6 and 2,046 on core_clk, 85 on reg_clk) shift exactly their length | the same lengths |
+| scan shift through every chain on the routed netlist | `make check-scan-shift` | 8 chains (2,047 x 5 and 2,046 x 2 on core_clk, 85 on reg_clk) shift exactly their length | the same lengths, in another order of chains |
 | no control output unknown after reset (four-state netlist simulation) | `make check-reset-x` | 8 control outputs known from cycle 6 of reset on | the same |
-| insertion, skew, offsets, port-register window | `make check-clock` | see the targets above | see the targets above |
+| insertion, unscheduled skew over every sink without an offset (memory clock pins included), offsets, port-register window | `make check-clock` | see the targets above | see the targets above |
 | hold-buffer area, SLVT share, utilization, outline | `make check-area` | see the targets above | see the targets above |
 | pin sides | `make check-pins` | 493 signal pins on their interface edges | the same |
-| routing layers | `make check-layers` | highest signal layer M7 (2,105 nets on it) | highest signal layer M7 (2,367 nets on it) |
-| floorplan, scan and spare targets at placement (CI) | `make check-placement` | utilization, keep-outs, pin sides, macro orientation, chains, 48 spare tiles complete and tied | the same |
-| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and core resets with traffic through them | `make check-key-store` | 20,076 commands, 11,223 hits, 3,683 waits, 1,419 commits (F20, commit 34daef6) | the same (RTL, F20) |
-| the cause that a descriptor meeting several error conditions takes, and its `ERROR_SLOT`, through the block's ports | `make check-error-order` | 35 cases, each pair in the order of the interface specification (C1 at commit 4b8f219, F20 at 34daef6) | the same (RTL, F20) |
+| routing layers | `make check-layers` | highest signal layer M7 (2,525 nets on it) | highest signal layer M7 (2,268 nets on it) |
+| floorplan, scan and spare targets at placement (CI) | `make check-placement` | utilization, keep-outs, pin sides, macro orientation, chains, 48 spare tiles complete and tied, none taken | the same |
+| key store: every command's key and `BEARER`, slot sharing, users counts, no needless wait, with more rows than slots, commits and core resets with traffic through them | `make check-key-store` | 20,076 commands, 11,223 hits, 3,683 waits, 1,419 commits | the same (RTL) |
+| the cause that a descriptor meeting several error conditions takes, and its `ERROR_SLOT`, through the block's ports | `make check-error-order` | 35 cases, each pair in the order of the interface specification (C1 at commit 4b8f219) | the same (RTL) |
 
 ## Documents
 
@@ -424,21 +421,20 @@ registers each.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the test or run that covers each.
 - [doc/speed_1200.rst](doc/speed_1200.rst): the 1200 MHz grade's plan, budgets and trial.
-- [doc/eco_ctx.rst](doc/eco_ctx.rst): the context commit refusal of release 2.1, in metal alone.
+- [doc/eco_ctx.rst](doc/eco_ctx.rst): the context commit refusal of release 2.1, in metal alone (its ECO runs at commit 5e2d89f).
 - [doc/eco_poll.rst](doc/eco_poll.rst): the poll bit ECO of release 1.2.
 - [doc/area_recovery.rst](doc/area_recovery.rst): the FIFO area recovery of release 1.1.
-- [tb/README.rst](tb/README.rst): the testbench runs.
+- [tb/README.rst](tb/README.rst): the testbench runs of the locked copy; `tests/ula_tb.patch` adds `ctx_reset`, `stop_open`, `enable_error` and `idle_close`.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
 
 ## Open items
 
-`tb/pending` holds no item: release 2.0 met every target in both grades
-(F19), release 2.1 in both of its configurations (F23), and
-`signoff/pending` does not exist.
+`tb/pending` holds no item and `signoff/pending` does not exist: release 2.2
+met every target in both grades (F24, F25, T18, T21; release run F27).
 
 Mutants that survive the testbench (28 of 30 caught, and 20 of 20
-control mutants, in `ula` and in `ula_1200`, F19; the draw is the same in
-both), each with its reason:
+control mutants, in `ula`, run M1 at commit 394a9fd's RTL, the same two as
+release 2.0's F19), each with its reason:
 
 - Output staging bank 1's enable stuck at 1 (`ula_writer.sv:195`) changes
   only `axi_wr_wdata` while `axi_wr_wvalid` is low, which the interface
@@ -447,7 +443,7 @@ both), each with its reason:
   state (`ula_walker.sv:446`) differs only in a state code the walker never
   enters. `make proof-walker` proves it equivalent to the RTL: a miter of
   the two walkers in SymbiYosys, with the memory wrappers cut out and their
-  read data shared, proved by k-induction of depth 8 (60 s on release 2.0's RTL, commit 9466ff3). The
+  read data shared, proved by k-induction of depth 8 (16 s on release 2.2's RTL, commit 394a9fd). The
   equivalence checker gave no answer on it (see `tools/README.rst`).
 
 A second draw of mutants (seed 2, made while the key store was written and
@@ -460,6 +456,36 @@ store and fails with that mutant on seeds 1 to 3 (planted fault
 
 Known weaknesses, found by unit benches, review, probes or reasoning, that no
 target covers:
+
+- Review row L5 is open: a data-read or write error response that arrives in
+  the core_clk cycle in which a write of 0 to `CONTROL` clears `STOPPED` only
+  marks its block failed, and sets neither `STOPPED` nor `IRQ_STATUS.ERROR`
+  (run B4). The interface specification states it and tells software to
+  clear `CONTROL` only once `IDLE` reads 1, as the replay does. The mend, its
+  test `clear_error` and two planted faults are kept in `tests/cases/l5`; the
+  test fails on release 2.2 (run V3). With the mend in, synthesis and layout
+  moved so far that grade 1066's cell area came to 11,544.5 um2 against its
+  11,524 um2 goal and both grades missed the clock schedule (run T22).
+- The locked `tb/README.rst` does not describe the runs that
+  `tests/ula_tb.patch` adds (`ctx_reset`, `stop_open`, `enable_error`,
+  `idle_close`); the patch's own code and `doc/design_review.rst` (rows G13,
+  L1 to L3) do.
+- `idle_close` steps the ring latency so that the close crosses the first
+  `STATUS` read one core_clk cycle at a time, and fails when no read saw a
+  close under way; the one-cycle window itself cannot be seen at the ports.
+  `enable_error` times its release from the register port's sampling edge
+  at the testbench's 4 ns reg_clk, and fails, not passes, if that changes.
+  No round of `enable_error` has later descriptors already dispatched.
+- The `ID` register reads 0x554C4103 in releases 2.1 and 2.2, so software
+  cannot tell them apart by it.
+- The tree stage hangs each scheduled memory gate on the tree net whose
+  estimated arrival lands nearest its intent. After routing the gates land
+  up to about 15 ps from the estimate, and a new netlist moves them: T19 and
+  T22 missed the schedule, and the fast grade's input staging intent is
+  -25 ps (T21), the slower grade's worst miss 14.2 ps (T18).
+- With `ENABLE` 1, an empty ring and a write error on the last block, `IDLE`
+  reads 1 in the cycle `STOPPED` rises, then 0 for two cycles while the
+  walker drains, then 1 again; the counters are final throughout (run B4).
 
 - The testbench sets the memory's read latency in core_clk cycles, so at
   1200 MHz its memory answers 11% sooner in nanoseconds. Held in
@@ -480,9 +506,9 @@ target covers:
   fast grade runs `errors,seed=24` (review rows G10 and G11, run B1 on release 2.0's RTL, commit 9466ff3).
 - Release 2.0 repeats a context commit that meets a core reset from
   cleared staging words and writes a row of zeros (review row G13, run B2).
-  Release 2.1 refuses it. In both releases a commit acknowledged as the reset
-  starts, or a read command, can be lost, and software repeats it.
-- Release 2.1 ends the stale state at any staging write, as its requirement
+  Releases 2.1 and 2.2 refuse it. In every release a commit acknowledged as
+  the reset starts, or a read command, can be lost, and software repeats it.
+- Releases 2.1 and 2.2 end the stale state at any staging write, as its requirement
   states, so a core reset that meets the staging writes leaves the words
   written before it at 0, and the commit after the remaining writes is
   carried out (review row K1, run B3 on the patches of commit 641bf73 and E3's netlist; release 2.0 does the same). The
@@ -495,26 +521,24 @@ target covers:
 - The ring registers take any value at any time. A `RING_NEXT` or
   `RING_POSTED` at or above `RING_SLOTS` makes the walker fetch past the end
   of the ring. The specification sets the limits for software, and the block
-  does not check them (review row G15). The fix would take about 142 spares
-  as the patch search copies it, about 39 mapped by hand, and its slot
-  compare would not close at 0.8333 ns in metal alone (run G15-1 at commit 985ed0d, an
-  estimate); the refusal of base and size writes alone would fit.
+  does not check them (review row G15). Release 2.2 adds no function, so
+  the check is not made; in metal alone it would take about 142 spares (run
+  G15-1 at commit 985ed0d, an estimate).
 - The ECO stage's shift round cannot see func timing. In the fast grade it
   leaves alone the cells and nets of func paths under 80 ps of setup slack,
   in the slower grade none; a path above the guard can still lose about
   30 ps at SS to each hold buffer that the round puts on it. The flow's
   report of the final database in func mode (`make eco`) shows it but fails
   on nothing; sign-off's `slack` is the check (review row G9).
-- The hold repair pads ends that already meet its margin. On the final
-  databases T17 and T16 (runs H9 and H10 at commit ce4ad84 on the same DEFs, `runs/hold-2.0.rst`) an estimate
-  by zero delays finds 418 and 422 of the 803 and 770 buffers not needed at
-  the 10 ps margin in both modes, most on paths from input ports, which have
-  no minimum input delay. The fast grade's worst setup path (+29.2 ps) runs
-  through three of them, of which one could go. A change in metal cannot
-  remove base cells, so the fixes are listed for the next respin and not
-  applied; all hold buffers take 0.59% and 0.55% of the cell area against
-  the 9% limit.
-- The fast grade's cell area (11,465.3 um2) is 58.7 um2 below the slower
+- The hold repair pads ends that already meet its margin. On release 2.2's
+  databases T18 and T21 (`make hold-padding`, runs H13 and H14) an estimate
+  by zero delays finds 532 of 1,006 and 448 of 747 buffers not needed at the
+  10 ps margin in both modes, most of them in the class of other ends, which
+  holds paths from input ports without a minimum input delay (release 2.0:
+  418 of 803 and 422 of 770, `runs/hold-2.0.rst`). Release 2.2 adds no other
+  work, so the fixes are not applied; all hold buffers take 0.72% and 0.54%
+  of the cell area against the 9% limit.
+- The fast grade's cell area (11,521.3 um2) is 2.7 um2 below the slower
   grade's goal of 11,524 um2, which is that grade's area recovery; no area
   goal applies to the fast grade, whose bound is the shared outline.
 - A gather read ID stays busy until the aligner releases its rows, so the
@@ -529,8 +553,9 @@ target covers:
   fetches are in flight over the 256-cycle round trip.
 - The key reaches the AES units' first round key through the key store's
   eight-way select, a path that release 1.0 did not have. The AES key
-  schedule loop class is at +84.7 ps in the slower grade and
-  +39.6 ps in the fast one (the specification's path classes).
+  schedule loop class is at +41.4 ps in the slower grade and
+  +62.0 ps in the fast one by the router's timer (the specification's path
+  classes, on T18 and T21).
 - The power grid has M7 straps under the M9 straps, besides the M5/M6 straps
   and the M8/M9 mesh, because the grid generator would not join M6 to M8.
 - CI proves the placed netlist against the RTL; the routed netlist is proved
@@ -543,13 +568,8 @@ target covers:
   (`doc/integration.rst`).
 - Timing through the SRAM macros, power and IR drop rest on typical-only macro
   views and the macro power that the specification states.
-- The patch search matches nets by their values on random patterns: 4,096
-  by default, which missed three changed registers of release 2.1 at grade
-  1066 (run PS1, before commit 5fb7fd9), and 65,536 for release 2.1. A rare condition can still be
-  missed; sign-off's equivalence check against the patched synthesis catches
-  a wrong result, not the search itself. Release 1.2's stage (`make poll`)
-  times only the func mode's touched endpoints; release 2.1's reports both
-  modes.
-- Release 2.1's spare plan is written by hand in spare kinds. Its inputs are
-  bound to each grade's nets by function and every next state is checked on
-  65,536 patterns before layout; only sign-off's `equiv` proves it.
+- The ECO scripts, which run at commit 5e2d89f, find changed logic by the
+  values of nets on random patterns (4,096 by default, which missed three
+  registers of release 2.1 in run PS1, and 65,536 for release 2.1), so only
+  sign-off's `equiv` proves a patch; release 1.2's stage times only the func
+  mode's touched endpoints, and release 2.1's spare plan is written by hand.
