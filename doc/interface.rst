@@ -225,13 +225,31 @@ The register port is a four-phase request/acknowledge handshake on reg_clk.
 4. The block lowers ``reg_ack``. The host may raise ``reg_req`` again in the
    cycle after it samples ``reg_ack`` low.
 
-A write takes effect in the core domain before ``reg_ack`` rises. At the rated
-clocks (reg_clk 250 MHz, core_clk 1066.67 MHz or 1200 MHz), ``reg_ack`` rises
-3 or 4 reg_clk cycles after the first reg_clk edge that samples ``reg_req``
-high, which is at most 16 ns, or 5 cycles (20 ns) after the edge at which a
-reg_clk host raises ``reg_req``. This holds for every register and for
-back-to-back accesses. The host must not change the request fields while
-``reg_req`` is high.
+A write takes effect in the core domain before ``reg_ack`` rises. The host
+must not change the request fields while ``reg_req`` is high.
+
+The table gives when ``reg_ack`` rises at the rated clocks (reg_clk 250 MHz,
+core_clk 1066.67 MHz or 1200 MHz), for every register and for back-to-back
+accesses. The sampling edge is the first reg_clk edge that samples
+``reg_req`` high, one cycle after the edge at which a reg_clk host raises it.
+A request that meets both resets gets ``reg_ack`` by the later of their two
+bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - ``reg_ack`` rises
+   * - sampled 16 ns or more after ``core_rst_n`` rises and 12 ns (3 reg_clk
+       cycles) or more after ``reg_rst_n`` rises
+     - 3 or 4 reg_clk cycles after the sampling edge (at most 16 ns after it,
+       20 ns after the edge at which ``reg_req`` was raised)
+   * - sampled less than 16 ns after ``core_rst_n`` rises, or held high
+       across a core reset
+     - at most 32 ns after ``core_rst_n`` rises
+   * - sampled less than 12 ns after ``reg_rst_n`` rises, or held high across
+       a register reset
+     - at most 28 ns (7 reg_clk cycles) after ``reg_rst_n`` rises
 
 Registers
 ---------
@@ -696,16 +714,16 @@ Core reset alone
 Within three core_clk cycles of ``core_rst_n`` falling, every AXI valid and
 ready output is low, and they stay low until three cycles after it rises. The
 AXI partners must be reset by the same ``core_rst_n``, so no transaction
-survives on either side and no response from before the reset may arrive
-after it. Every register returns to its reset value. Context memory contents
+survives on either side and no response from before the reset may arrive after
+it. Every register returns to its reset value. Context memory contents
 survive. A register request pending or first made during the core reset gets
-no acknowledge until the reset ends; it is then carried out, and an access
-that was under way when the reset came is carried out again (writes are
-repeated with the same data). An acknowledge already under way when the
-reset starts can still rise in its first three reg_clk cycles. A write that
-it acknowledges may then be undone by the reset, and a context command that
-it acknowledges may not be carried out. Software must then program the ring
-again.
+no acknowledge until the reset ends. It is then carried out within the bound
+given under Register port, and an access that was under way when the reset
+came is carried out again (writes are repeated with the same data). An
+acknowledge already under way when the reset starts can still rise in its
+first three reg_clk cycles. A write that it acknowledges may then be undone by
+the reset, and a context command that it acknowledges may not be carried out.
+Software must then program the ring again.
 
 The reset clears ``CTX_DATA0`` to ``CTX_DATA7`` and marks them stale. A
 ``CTX_COMMAND`` commit that is pending during the reset, or repeated after
@@ -736,7 +754,7 @@ Within three reg_clk cycles of ``reg_rst_n`` falling, ``reg_ack`` and ``irq``
 are low, and they stay low, with no request taken, until the reset ends.
 The core domain runs on. An access under way completes in the core
 domain, and its acknowledge is dropped. After the reset the port takes a new
-request only once the core side reads idle, within about 8 reg_clk cycles. A
-request held high across the reset is then carried out. A request that the
-host drops before its acknowledge, as it may when it is reset itself, gets no
-acknowledge.
+request only once the core side reads idle. A request held high across the
+reset is then carried out, and ``reg_ack`` rises within the bound given under
+Register port. A request that the host drops before its acknowledge, as it
+may when it is reset itself, gets no acknowledge.

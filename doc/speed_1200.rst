@@ -61,11 +61,11 @@ cycles, 213 ns for 256.
 
 The register bridge runs at a ratio of 1200 : 250 in place of 1066.67 : 250.
 Its synchronizers, hold registers and the 16-cycle settle count after a core
-reset are counted in the clock that samples them, so the ratio does not
-enter. An access takes about five reg_clk cycles from ``reg_req`` to
-``reg_ack`` in both grades, which is more core_clk cycles at 1200 MHz. The
-sign-off configuration runs every testbench run at 0.8333 ns, so the bridge
-is exercised at the fast grade's ratio, each reset alone and an access in the
+reset are counted in the clock that samples them, so the ratio does not enter.
+An access takes the same number of reg_clk cycles in both grades (interface
+specification, Register port), which is more core_clk cycles at 1200 MHz. The
+sign-off configuration runs every testbench run at 0.8333 ns, so the bridge is
+exercised at the fast grade's ratio, each reset alone and an access in the
 first cycle after it included.
 
 Figures that follow from the period

@@ -850,3 +850,13 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``release-2.2.rst``
+   * - V4
+     - 7652495 (a scratch bench, not kept)
+     - the register port against each reset at both grades' rated clocks, 3,000 trials a case: after a core reset ``reg_ack`` at most 31.6 ns (grade 1066) and 29.5 ns (grade 1200) after ``core_rst_n`` rises, 6 or 7 reg_clk cycles from a sampling edge 0 to 4 ns after the rise, and 3 or 4 cycles from any sampling edge later than 11.6 and 9.4 ns; after a register reset at most 28.0 ns after ``reg_rst_n`` rises, 3 or 4 cycles from any sampling edge later than 8.0 ns; with both resets never later than the later bound
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``register-port.rst``
