@@ -860,3 +860,13 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``register-port.rst``
+   * - V5
+     - 7652495 (a scratch copy of the testbench, not kept)
+     - where ``small`` and ``workload`` place their fragments at seed 1, in Verilator, which gave the rows' 2,766, 3,196, 2,801 and 3,198: in ``small`` 97 of 372 fragments (grade 1066) and 93 of 378 (grade 1200) cross a 256-byte boundary, 58 and 54 of them a 4 KB boundary; ``workload``'s 108 fragments take 739 and 744 bursts, 40 crossing 4 KB
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``fragment-placement.rst``

@@ -61,11 +61,20 @@ subPDUs of 1,500-byte packets, each in one fragment and wholly ciphered, on
 four bearers. Small packets are two 8 KiB blocks of 40 to 80-byte packets in
 one or two fragments at random cipher offsets, on six bearers of which four
 cipher. In both, the first R beat of a burst comes 16 to 200 core_clk cycles
-after its AR handshake and later beats at a 90% valid rate, `axi_rd_arready`,
-`axi_wr_awready` and `axi_wr_wready` are high in 85, 90 and 95% of cycles,
-and each B response comes 1 to 30 cycles after its burst's last W beat, in
-order. Throughput is the block bytes times 1,000 over the core_clk cycles
-from the `ENABLE` write to the last B handshake.
+after its AR handshake and later beats at a 90% valid rate,
+`axi_rd_arready`, `axi_wr_awready` and `axi_wr_wready` are high in 85, 90
+and 95% of cycles, and each B response comes 1 to 30 cycles after its
+burst's last W beat, in order. Fragments are laid out upward from address
+0xA0_0000_0000, each 0 to 48 bytes (evenly drawn) past the end of the one
+before, so they start at any byte lane. In `small` 40% of them are then
+moved up: 15% to byte lane 15 of their 16-byte line, 10% to the next 16-byte
+boundary and 15% across the next 4 KB boundary. At seed 1 a quarter of the
+small-packet fragments cross a 256-byte boundary and so take two bursts (97
+of 372 in grade 1066, 58 of them across 4 KB, and 93 of 378 in grade 1200,
+54 across 4 KB). The 108 fragments of `workload` take 739 bursts in grade
+1066 and 744 in grade 1200, and 40 of them cross a 4 KB boundary (run V5).
+Throughput is the block bytes times 1,000 over the core_clk cycles from the
+`ENABLE` write to the last B handshake.
 
 T18 and T21 are the flow runs that built release 2.2's databases (grade 1066
 at commit e463ed0, grade 1200 at commit 17c4d29, whose schedule differs).
