@@ -250,6 +250,13 @@ bounds.
    * - sampled less than 12 ns after ``reg_rst_n`` rises, or held high across
        a register reset
      - at most 28 ns (7 reg_clk cycles) after ``reg_rst_n`` rises
+   * - raised after the host has lowered an earlier request before its
+       ``reg_ack`` (for example a request held high across a register reset
+       and lowered after it)
+     - at most 28 ns (7 reg_clk cycles) after the earlier request's bound
+       above, whichever applies: 48 ns after the edge at which the earlier
+       request was raised, 56 ns (14 reg_clk cycles) after ``reg_rst_n``
+       rises, 60 ns after ``core_rst_n`` rises
 
 Registers
 ---------
@@ -757,4 +764,5 @@ domain, and its acknowledge is dropped. After the reset the port takes a new
 request only once the core side reads idle. A request held high across the
 reset is then carried out, and ``reg_ack`` rises within the bound given under
 Register port. A request that the host drops before its acknowledge, as it
-may when it is reset itself, gets no acknowledge.
+may when it is reset itself, gets no acknowledge, and it delays the host's
+next request (see Register port).

@@ -870,3 +870,13 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``fragment-placement.rst``
+   * - V6
+     - 1831a90 (a scratch bench, not kept)
+     - the register port for a request raised after the host lowered an earlier one before its ``reg_ack``, at both grades' rated clocks, 1,500 trials a case: after a request held across a register reset and lowered after it, the new ``reg_ack`` at most 56.0 ns (grade 1066) and 52.0 ns (grade 1200) after ``reg_rst_n`` rises, 5 to 9 reg_clk cycles from its sampling edge; with a core reset as well, where its bound is the later, at most 59.5 and 57.0 ns after ``core_rst_n`` rises; with no reset, at most 48.0 and 44.0 ns after the edge that raised the earlier request; never later than the bound
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``withdrawn-request.rst``
