@@ -73,7 +73,7 @@
       "+test=reg_reset",
       "+test=errors",
       "+test=ar_rate+count_wrap",
-      "+test=padding+key_slots",
+      "+test=padding+key_slots+bank_close",
       "+test=context+poll+ctx_reset",
       "+test=stop+stop_open+enable_error+idle_close",
       "+test=fragments +seed=2",

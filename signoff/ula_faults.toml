@@ -2,12 +2,12 @@
 [[fault]]
 name = "r1_close_without_padding"
 patch = "tests/cases/faults/r1_close_without_padding.patch"
-fails = "bench:run/test=padding+key_slots"
+fails = "bench:run/test=padding+key_slots+bank_close"
 
 [[fault]]
 name = "r2_done_on_last_beat"
 patch = "tests/cases/faults/r2_done_on_last_beat.patch"
-fails = "bench:run/test=padding+key_slots"
+fails = "bench:run/test=padding+key_slots+bank_close"
 
 [[fault]]
 name = "r3_first_lane_zero"
@@ -87,7 +87,7 @@ says = "took slot 6, held by command"
 [[fault]]
 name = "key_store_slot_refilled_bench"
 patch = "tests/cases/faults/key_store_slot_refilled.patch"
-fails = "bench:run/test=padding+key_slots"
+fails = "bench:run/test=padding+key_slots+bank_close"
 
 # poll bit with the RLC form or the record it belongs to undone
 [[fault]]
@@ -131,3 +131,9 @@ fails = "bench:run/test=stop+stop_open+enable_error+idle_close"
 name = "idle_open_block"
 patch = "tests/cases/faults/idle_open_block.patch"
 fails = "bench:run/test=stop+stop_open+enable_error+idle_close"
+
+# a hand-off slot's last flag when a block closes in the beat that opens the next output bank
+[[fault]]
+name = "close_slot_last"
+patch = "tests/cases/faults/close_slot_last.patch"
+fails = "bench:run/test=padding+key_slots+bank_close"
