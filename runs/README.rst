@@ -880,3 +880,23 @@ to 480 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
      -
      -
      - ``withdrawn-request.rst``
+   * - V7
+     - 88d8e1a (RTL), 4c6965e (testbench patch)
+     - the run ``bank_close`` in Verilator as sign-off builds it, at 0.9375 and 0.8333 ns, seeds 1 to 50 each: the RTL passed all 100; with the one-line mutant of ``ula_aligner.sv`` line 325 (``closing || write_bank`` for ``&&``, planted fault ``close_slot_last``) all 100 failed at the first block, 4,097 bytes (``timeout: BLOCKS_DONE 1 of 1, STATUS 0x0``; with more errors allowed, byte 4,096 read 0x00 where 0x3F was expected, and a probe at the ports counted 305 W beats against 257 burst beats); the mutant passed ``padding+key_slots``, and ``padding+key_slots+bank_close`` passed on the RTL and failed with the mutant in both grades
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bank-close.rst``
+   * - F28
+     - 4c6965e
+     - ``make gds`` in both grades from an empty build folder in the project's folder (both DEFs equal T18's and T21's), then ``make signoff SIGNOFF_ARGS="-j 14 --release"`` (36 min), with the run ``bank_close`` and the planted fault ``close_slot_last``: SIGNOFF PASS on ``ula`` and ``ula_1200``, 30 checks passed each (lock and record among them), 32 of 32 planted faults each, figures equal to F27's; own checks passed on both databases
+     - +35.9, +37.7 (sign-off)
+     - 0
+     - +12.6, +10.2 (sign-off)
+     - 0
+     - 0
+     - 11,477.8, 11,521.3
+     - ``bank-close.rst``

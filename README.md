@@ -53,7 +53,7 @@ Figures come from the run named in the last column; runs are listed in
 | size | about 50,000 placed cells (estimate); plan corrected to the measured size | 69,059 cells at synthesis, 75,988 placed | 69,325 at synthesis, 76,013 placed | F24, F25 |
 | spare cells | a provision for a metal-only change | 48 tiles, 528 cells, every tile complete and tied | the same | T18, T21 (`make check-placement`) |
 | scan chains | balanced | 2,047 x 5 and 2,046 x 2 on core_clk, 85 on reg_clk | the same lengths | T18, T21 (`check-scan-shift`) |
-| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed (lock and record among them), 31 of 31 planted faults caught; own checks all passed | SIGNOFF PASS, 30 checks passed (lock and record among them), 31 of 31 planted faults caught; own checks all passed | F27 |
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks passed (lock and record among them), 32 of 32 planted faults caught; own checks all passed | SIGNOFF PASS, 30 checks passed (lock and record among them), 32 of 32 planted faults caught; own checks all passed | F28 (release 2.2's release run F27: 31 of 31) |
 
 The throughput rows are the testbench's runs `workload` and `small` (the
 testbench README), each at seed 1. The 160 KiB block is one block of 108
@@ -84,7 +84,13 @@ F27 is the release run: a fresh clone of commit 394a9fd beside the project
 with no build folder, `make gds` in both grades (558 s; both DEFs equal
 T18's and T21's), then `make signoff SIGNOFF_ARGS="-j 14 --release"`
 (41 min), and the hand-off views of each grade with their check and their
-comparison with release 1.2's (H15, H16; `runs/release-2.2.rst`). Power and IR drop are estimates: the memories have
+comparison with release 1.2's (H15, H16; `runs/release-2.2.rst`). F28
+repeated `make gds` in both grades from an empty build folder and `make
+signoff SIGNOFF_ARGS="-j 14 --release"` (36 min) at commit 4c6965e, which
+adds the testbench run `bank_close` and the planted fault `close_slot_last`
+(Open items): both DEFs equal T18's and T21's, SIGNOFF PASS in both grades
+with 32 of 32 planted faults, the other figures equal to F27's
+(`runs/bank-close.rst`). Power and IR drop are estimates: the memories have
 typical-only timing views and the power that the specification states.
 
 ## Release 2.2
@@ -113,7 +119,7 @@ clocks input staging 25 ps early instead of 40 (`flow/grade_1200.tcl`). The
 `ID` register reads 0x554C4103, as in release 2.1. The testbench in `tb/` is
 the locked copy. `tests/ula_tb.patch` adds the `ID` value and the runs
 `ctx_reset`, `stop_open`, `enable_error` and `idle_close`, and sign-off runs
-the patched copy (`make bench-source`). Each new run fails on release 2.1's
+the patched copy (`make bench-source`). Each of these four fails on release 2.1's
 RTL and passes on release 2.2's, in both grades (run V1), and a planted
 fault puts each fault back (`idle_registered`, `enable_meets_error`,
 `idle_open_block`, `ctx_stale_ignored`, `id_release_2_0`,
@@ -433,7 +439,7 @@ which the release run F27 rebuilt with the same DEFs.
 - [doc/eco_ctx.rst](doc/eco_ctx.rst): the context commit refusal of release 2.1, in metal alone (its ECO runs at commit 5e2d89f).
 - [doc/eco_poll.rst](doc/eco_poll.rst): the poll bit ECO of release 1.2.
 - [doc/area_recovery.rst](doc/area_recovery.rst): the FIFO area recovery of release 1.1.
-- [tb/README.rst](tb/README.rst): the testbench runs of the locked copy; `tests/ula_tb.patch` adds `ctx_reset`, `stop_open`, `enable_error` and `idle_close`.
+- [tb/README.rst](tb/README.rst): the testbench runs of the locked copy; `tests/ula_tb.patch` adds `ctx_reset`, `stop_open`, `enable_error`, `idle_close` and `bank_close`.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
 
 ## Open items
@@ -463,6 +469,29 @@ store and fails with that mutant on seeds 1 to 3 (planted fault
 `key_store_slot_refilled_bench`). The key store's own check catches it too
 (`key_store_slot_refilled`).
 
+A one-line mutant outside sign-off's draw passed every run of the
+testbench: in `ula_aligner.sv`, line 325, `slot_last[bank] <= closing ||
+write_bank == 1'(bank)` in place of `&&`. It differs only when a block
+closes in the beat that opens the next output staging bank, which happens
+when the block's subPDUs end exactly a multiple of 4 KB from its start and
+padding follows: the padding's first beat is then the only beat of the new
+bank, and the mutant hands the full bank to the writer as the block's last
+as well. The mutant passed every earlier run, none of which has such a
+block. The run `bank_close`, added by
+`tests/ula_tb.patch` and joined to `+test=padding+key_slots+bank_close` in
+both grades, lays out 4,096, 8,192 and 12,288 bytes of subPDUs with 1 to
+300 bytes of padding, and beside them no padding and subPDUs ending a byte
+before or after the bank; 11 blocks each checked alone, then all 11 back to
+back. With the mutant a 4,097-byte block's byte 4,096 reads 0x00 where the
+padding subheader's 0x3F belongs, the writer sends W beats past the
+block's 257 burst beats (48, until the testbench's memory stops taking them)
+and `IDLE` never returns, so the run fails (`timeout: BLOCKS_DONE 1 of 1,
+STATUS 0x0`). It failed on seeds 1 to 50 in both grades, and the RTL passed
+on the same 100 (run V7, `runs/bank-close.rst`). Planted fault
+`close_slot_last` puts the mutant in, and sign-off's fault check saw the
+joined run fail with it in both grades (F28). Sign-off runs `bank_close` at
+seed 1 only.
+
 Known weaknesses, found by unit benches, review, probes or reasoning, that no
 target covers:
 
@@ -477,8 +506,8 @@ target covers:
   11,524 um2 goal and both grades missed the clock schedule (run T22).
 - The locked `tb/README.rst` does not describe the runs that
   `tests/ula_tb.patch` adds (`ctx_reset`, `stop_open`, `enable_error`,
-  `idle_close`); the patch's own code and `doc/design_review.rst` (rows G13,
-  L1 to L3) do.
+  `idle_close`, `bank_close`); the patch's own code, `doc/design_review.rst`
+  (rows G13, L1 to L3) and, for `bank_close`, the paragraph above do.
 - `idle_close` steps the ring latency so that the close crosses the first
   `STATUS` read one core_clk cycle at a time, and fails when no read saw a
   close under way; the one-cycle window itself cannot be seen at the ports.
